@@ -207,9 +207,9 @@ two may be asserted and released in any order.
 =================== =================================== ===================================
 Port                rst_shader_n alone                  rst_fabric_n alone
 =================== =================================== ===================================
-iss_ready           low from the second cycle after the unchanged
-                    port falls; high again in the
-                    fourth or fifth cycle after it
+iss_ready           low from the third or fourth cycle  unchanged
+                    after the port falls; high again in
+                    the fourth or fifth cycle after it
                     rises
 iss_credit_valid    low; no credit for instructions     unchanged
                     accepted after the port fell

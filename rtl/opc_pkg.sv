@@ -13,6 +13,7 @@ package opc_pkg;
   localparam int ROWS = 256;
   localparam int REMAP_ENTRIES = 32;
   localparam int FIFO_ENTRIES = 8;
+  localparam int FIFO_POINTER_BITS = 4;
 
   // derived sizes
   localparam int UNIFORM_BANKS = 2;
@@ -22,7 +23,6 @@ package opc_pkg;
   localparam int WORD_BITS = 32;
   localparam int UNIFORM_ROW_BITS = 64;
   localparam int SLICE_LANES = LANES / SLICES;
-  localparam int SLOTS = COLLECTORS * SOURCES;
   localparam int PRELOAD_BITS = 64;
 
   // descriptor fields
