@@ -1,0 +1,113 @@
+# Irwell-OPC
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD ?= build/flow
+WORK_HOME := $(CURDIR)/$(BUILD)
+STAGES := $(WORK_HOME)/results/asap7/irwell_opc/base
+LOGS := $(WORK_HOME)/logs/asap7/irwell_opc/base
+PYTHON ?= python3
+
+# The platform's list is replaced on the command line, so it is repeated here.
+# DFFHQx4 has no scan twin. SLVT is left to repair.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+OPENROAD_PYTHON = openroad -python -no_splash -exit
+
+.PHONY: synth floorplan place ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
+
+# Flow stages
+
+synth: $(WORK_HOME)/floorplan.mk
+
+$(WORK_HOME)/floorplan.mk: $(STAGES)/1_synth.odb flow/floorplan.py
+	$(PYTHON) flow/floorplan.py --netlist $(STAGES)/1_2_yosys.v --out $(WORK_HOME) \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+		| tee $(WORK_HOME)/floorplan.log
+
+$(STAGES)/1_synth.odb: $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk
+	$(ORFS) synth DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+floorplan: synth
+	$(ORFS) floorplan DONT_USE_CELLS='$(DONT_USE)'
+
+place: floorplan
+	$(ORFS) place DONT_USE_CELLS='$(DONT_USE)'
+	$(ORFS) run DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=place_checks \
+		IRWELL_STAGE=3_place.odb
+	$(PYTHON) scripts/check_log.py $(LOGS)/place_checks.log
+	$(MAKE) --no-print-directory place-report
+	$(MAKE) --no-print-directory check-floorplan
+
+place-report:
+	$(ORFS) run DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+		IRWELL_STAGE=3_place.odb IRWELL_REPORT=$(WORK_HOME)/place_report.txt
+	@echo "report: $(WORK_HOME)/place_report.txt"
+
+# Placement gate for CI: stops at global placement and fails on any check
+ci-place: floorplan
+	$(ORFS) 3_3_place_gp DONT_USE_CELLS='$(DONT_USE)'
+	$(ORFS) run DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+		IRWELL_STAGE=3_3_place_gp.odb
+	$(PYTHON) scripts/check_log.py $(LOGS)/ci_checks.log $(LOGS)/2_1_floorplan.log $(LOGS)/3_3_place_gp.log
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(STAGES)/3_3_place_gp.odb \
+		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk --stage global
+
+# Show that the placement checks fail on loose constraints, a floating supply and an unmatched name
+ci-selftest:
+	@echo "selftest: loose constraints must fail the placement checks"
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=ci_selftest \
+		IRWELL_STAGE=3_3_place_gp.odb SDC_FILE=$(CURDIR)/tests/cases/loose.sdc; then \
+		echo "selftest: FAIL (loose constraints passed)"; exit 1; \
+	else echo "selftest: PASS (loose constraints failed)"; fi
+	@echo "selftest: SRAMs cut off from VDD must fail the placement checks"
+	@mkdir -p $(WORK_HOME)/selftest
+	@$(OPENROAD_PYTHON) tests/cases/cut_supply.py $(STAGES)/3_3_place_gp.odb $(WORK_HOME)/selftest/cut_supply.odb
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=ci_selftest_supply \
+		IRWELL_STAGE=$(WORK_HOME)/selftest/cut_supply.odb; then \
+		echo "selftest: FAIL (the floating SRAMs passed)"; exit 1; \
+	else echo "selftest: PASS (the floating SRAMs failed)"; fi
+	@echo "selftest: the misspelt port in the first run must fail the log check"
+	@if $(PYTHON) scripts/check_log.py $(LOGS)/ci_selftest.log; then \
+		echo "selftest: FAIL (the unmatched port passed)"; exit 1; \
+	else echo "selftest: PASS (the unmatched port failed)"; fi
+	@echo "selftest: a stored log with an unmatched port must fail"
+	@if $(PYTHON) scripts/check_log.py tests/cases/unmatched.log; then \
+		echo "selftest: FAIL (the unmatched port passed)"; exit 1; \
+	else echo "selftest: PASS (the unmatched port failed)"; fi
+
+check-floorplan:
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(STAGES)/3_place.odb \
+		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk
+
+check-floorplan-selftest:
+	@echo "selftest: a macro moved off its place must fail"
+	@mkdir -p $(WORK_HOME)/selftest
+	@$(OPENROAD_PYTHON) tests/cases/move_macro.py $(STAGES)/3_place.odb $(WORK_HOME)/selftest/moved_macro.odb
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(WORK_HOME)/selftest/moved_macro.odb \
+		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk; then \
+		echo "selftest: FAIL (the moved macro passed)"; exit 1; \
+	else echo "selftest: PASS (the moved macro failed)"; fi
+	@echo "selftest: flow settings that route signals on M8 must fail"
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(STAGES)/3_place.odb \
+		--settings $(WORK_HOME)/floorplan.json --config tests/cases/bad_layers.mk; then \
+		echo "selftest: FAIL (the bad case passed)"; exit 1; \
+	else echo "selftest: PASS (the bad case failed)"; fi
+	@echo "selftest: a missing database must fail"
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb tests/cases/missing.odb \
+		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk; then \
+		echo "selftest: FAIL (the missing input passed)"; exit 1; \
+	else echo "selftest: PASS (the missing input failed)"; fi
+
+early:
+	signoff run signoff/irwell_opc.toml --early $(STAGES)/3_place.odb
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# Bench and model targets follow

@@ -1,0 +1,83 @@
+# Irwell-OPC sign-off configuration
+include = "signoff/irwell_opc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/irwell_opc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/irwell_opc/base/6_final.odb"
+gds = "build/flow/results/asap7/irwell_opc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan ports and flops are added by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Ports that the limits leave open
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["iss_*", "wb_*", "opd_*", "pre_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk_*", "rst_*", "scan_en", "scan_mode"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_shader_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "each reset port enters its own chain of plain flops on the clock that it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_shader_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "scan_mode passes the reset ports straight through in shift, where they are held inactive"
+
+# Preload FIFO pointers and words
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_preload_fifo.write_gray*", "u_preload_fifo.read_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changing per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_preload_fifo.storage_data*", "u_preload_fifo.storage_last*"]
+reason = "FIFO words, read only behind the synchronized write pointer"
