@@ -111,3 +111,5 @@ clean-flow:
 	rm -rf $(WORK_HOME)
 
 # Bench and model targets follow
+include tb/bench.mk
+-include model/model.mk

@@ -32,7 +32,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=starvation",
+      "+test=conflicts",
+      "+test=uniform",
+      "+test=preload",
+      "+test=reset_shader",
+      "+test=reset_fabric",
+      "+test=reset_min +seed=5",
+      "+test=fabric_first",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/opc_model.py",

@@ -76,7 +76,7 @@ module opc_dispatch
   assign iss_credit_valid = stage_valid[0];
 
   always_ff @(posedge clk) begin
-    if (|complete) begin
+    if (!reset && |complete) begin
       iss_credit_tag <= complete_desc[TAG_LSB +: TAG_BITS];
     end
   end
@@ -110,9 +110,10 @@ module opc_dispatch
     end
   end
 
+  // Hold the outputs at the edge that clears the schedule, since the interface keeps them until the next dispatch.
   opc_clock_gate u_desc_gate (
     .clk(clk),
-    .enable(stage_valid[3]),
+    .enable(stage_valid[3] && !reset),
     .scan_en(scan_en),
     .gated_clk(desc_clk)
   );

@@ -147,7 +147,7 @@ module opc_lane_slice
   // load the output registers at the north edge
   opc_clock_gate u_output_gate (
     .clk(clk),
-    .enable(output_valid),
+    .enable(output_valid && !reset),
     .scan_en(scan_en),
     .gated_clk(output_clk)
   );

@@ -1,0 +1,33 @@
+# Testbench build and runs
+
+BENCH_DIR := build/bench
+BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_TOP := $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_MODELS := $(BENCH_DIR)/fakeram_256x128.v $(BENCH_DIR)/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+BENCH_SIM := $(BENCH_DIR)/obj/sim
+BENCH_RUNS ?=
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_SIM)
+
+# Copy the kit's SRAM models with the write corrected, because the kit model
+# ORs each write into the old word.
+$(BENCH_DIR)/fakeram_256x128.v: $(BENCH_KIT)/fakeram_256x128.v
+	mkdir -p $(BENCH_DIR)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+$(BENCH_DIR)/fakeram_256x64.v: $(BENCH_KIT)/fakeram_256x64.v
+	mkdir -p $(BENCH_DIR)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+$(BENCH_SIM): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) design.json
+	verilator --binary --timing -Wno-fatal -j 4 --x-assign unique --x-initial unique \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o sim $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
+
+bench: $(BENCH_SIM)
+	python3 tb/run_bench.py $(BENCH_SIM) $(BENCH_RUNS)
