@@ -81,6 +81,10 @@ ci-selftest:
 		echo "selftest: FAIL (the unmatched port passed)"; exit 1; \
 	else echo "selftest: PASS (the unmatched port failed)"; fi
 
+# The placed database that early and the self-tests read; CI gives the global placement
+PLACED_ODB ?= $(STAGES)/3_place.odb
+PLACED_STAGE ?=
+
 check-floorplan:
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(STAGES)/3_place.odb \
 		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk
@@ -88,24 +92,24 @@ check-floorplan:
 check-floorplan-selftest:
 	@echo "selftest: a macro moved off its place must fail"
 	@mkdir -p $(WORK_HOME)/selftest
-	@$(OPENROAD_PYTHON) tests/cases/move_macro.py $(STAGES)/3_place.odb $(WORK_HOME)/selftest/moved_macro.odb
+	@$(OPENROAD_PYTHON) tests/cases/move_macro.py $(PLACED_ODB) $(WORK_HOME)/selftest/moved_macro.odb
 	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(WORK_HOME)/selftest/moved_macro.odb \
-		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk; then \
+		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk $(PLACED_STAGE); then \
 		echo "selftest: FAIL (the moved macro passed)"; exit 1; \
 	else echo "selftest: PASS (the moved macro failed)"; fi
 	@echo "selftest: flow settings that route signals on M8 must fail"
-	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(STAGES)/3_place.odb \
-		--settings $(WORK_HOME)/floorplan.json --config tests/cases/bad_layers.mk; then \
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) \
+		--settings $(WORK_HOME)/floorplan.json --config tests/cases/bad_layers.mk $(PLACED_STAGE); then \
 		echo "selftest: FAIL (the bad case passed)"; exit 1; \
 	else echo "selftest: PASS (the bad case failed)"; fi
 	@echo "selftest: a missing database must fail"
 	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --odb tests/cases/missing.odb \
-		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk; then \
+		--settings $(WORK_HOME)/floorplan.json --config flow/config.mk $(PLACED_STAGE); then \
 		echo "selftest: FAIL (the missing input passed)"; exit 1; \
 	else echo "selftest: PASS (the missing input failed)"; fi
 
 early:
-	signoff run signoff/irwell_opc.toml --early $(STAGES)/3_place.odb
+	signoff run signoff/irwell_opc.toml --early $(PLACED_ODB)
 
 clean-flow:
 	rm -rf $(WORK_HOME)
@@ -113,3 +117,8 @@ clean-flow:
 # Bench and model targets follow
 include tb/bench.mk
 -include model/model.mk
+
+# Continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	$(PYTHON) scripts/run_ci.py

@@ -1,0 +1,41 @@
+Irwell-OPC runs
+===============
+
+Each row is one run of the flow that decided something. Slack is in ps at
+the SS corner for ``clk_shader`` (hold at FF), from the flow's own reports
+with estimated parasitics unless the row says otherwise. The commit is the
+one whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS (FF)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - a0-trial-place
+     - c8ad5a9
+     - detailed placement
+     - +27.2
+     - 0
+     - -13.8 (289 endpoints, before hold repair)
+     - not run
+     - not run
+     - 8,954
+     - `a0_trial_place.rst <a0_trial_place.rst>`_
+   * - a0-trial-cts
+     - c8ad5a9
+     - clock tree, global route (stopped in repair)
+     - -42.3 (after global route)
+     - about -4,300
+     - not reported
+     - 0
+     - not run
+     - not reported
+     - `a0_trial_cts.rst <a0_trial_cts.rst>`_
