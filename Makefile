@@ -13,11 +13,18 @@ PYTHON ?= python3
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
+# From the clock tree on, hold repair may use the HB delay cells, which the *xp* pattern bars, so the other xp cells
+# are named one by one.
+CELL_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+XP_CELLS := $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[A-Za-z0-9]*_ASAP7_75t_S*L\)$$/\1/p' $(CELL_LEFS))
+REPAIR_DONT_USE := *x1p*_ASAP7* $(filter-out HB%,$(XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
+.PHONY: synth floorplan place cts route final signoff flow-report ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
 
 # Flow stages
 
@@ -25,12 +32,11 @@ synth: $(WORK_HOME)/floorplan.mk
 
 $(WORK_HOME)/floorplan.mk: $(STAGES)/1_synth.odb flow/floorplan.py
 	$(PYTHON) flow/floorplan.py --netlist $(STAGES)/1_2_yosys.v --out $(WORK_HOME) \
-		--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+		--lef $(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 		| tee $(WORK_HOME)/floorplan.log
 
 $(STAGES)/1_synth.odb: $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk
+	$(ORFS) clean_synth
 	$(ORFS) synth DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
 floorplan: synth
@@ -48,6 +54,34 @@ place-report:
 	$(ORFS) run DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report \
 		IRWELL_STAGE=3_place.odb IRWELL_REPORT=$(WORK_HOME)/place_report.txt
 	@echo "report: $(WORK_HOME)/place_report.txt"
+
+# Clock tree, routing and GDS
+# Each stage starts from the placed database, which is built only when it is missing.
+$(STAGES)/3_place.odb:
+	$(MAKE) --no-print-directory place
+
+cts: $(STAGES)/3_place.odb
+	$(ORFS) cts DONT_USE_CELLS='$(REPAIR_DONT_USE)'
+
+route: $(STAGES)/3_place.odb
+	$(ORFS) route DONT_USE_CELLS='$(REPAIR_DONT_USE)'
+
+final: $(STAGES)/3_place.odb
+	$(ORFS) finish DONT_USE_CELLS='$(REPAIR_DONT_USE)'
+	$(MAKE) --no-print-directory flow-report
+
+flow-report:
+	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl \
+		RUN_LOG_NAME_STEM=flow_report IRWELL_REPORT=$(WORK_HOME)/reports/final_timing.txt
+	$(PYTHON) scripts/flow_report.py --work $(WORK_HOME) --out $(WORK_HOME)/reports/closure.txt
+	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(STAGES)/6_final.odb --out $(WORK_HOME)/reports/layout.png
+
+# Rebuild everything from the checkout, then run the whole sign-off
+signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory final
+	signoff run signoff/irwell_opc.toml
 
 # Placement gate for CI: stops at global placement and fails on any check
 ci-place: floorplan
@@ -116,6 +150,7 @@ clean-flow:
 
 # Bench and model targets follow
 include tb/bench.mk
+include scripts/checks.mk
 -include model/model.mk
 
 # Continuous integration, as .ci/run calls it

@@ -10,6 +10,7 @@ GP_ODB = "build/flow/results/asap7/irwell_opc/base/3_3_place_gp.odb"
 STEPS = [
     ("function sign-off", ["signoff", "run", "signoff/irwell_opc.toml", "--only",
                            "lock,design,bench,coverage,mutants", "--out", "build/ci/function"]),
+    ("own checks self-test", ["make", "--no-print-directory", "checks-selftest"]),
     ("model self-test", ["make", "--no-print-directory", "model-selftest"]),
     ("flow through global placement", ["make", "--no-print-directory", "ci-place"]),
     ("placement check self-test", ["make", "--no-print-directory", "ci-selftest"]),

@@ -1,0 +1,75 @@
+# Irwell-OPC clock arrival at the sinks
+
+# Read the design
+foreach path $::env(CHECK_LIBERTY) {
+    read_liberty $path
+}
+if {[info exists ::env(CHECK_ODB)]} {
+    read_db $::env(CHECK_ODB)
+} else {
+    foreach path $::env(CHECK_LEF) {
+        read_lef $path
+    }
+    read_def $::env(CHECK_DEF)
+}
+
+# Propagate both clocks
+# Clocks are made here, not read from the SDC, because only their arrivals are measured.
+create_clock -name clk_shader -period 1000 [get_ports clk_shader]
+create_clock -name clk_fabric -period 1250 [get_ports clk_fabric]
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CHECK_SPEF)]} {
+    puts "clock_tree: reading $::env(CHECK_SPEF)"
+    read_spef $::env(CHECK_SPEF)
+} else {
+    source $::env(CHECK_PLATFORM)/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# Measure rising arrival at every sink
+foreach clock {clk_shader clk_fabric} {
+    set untreed 0
+    set root [[[ord::get_db_block] findBTerm $clock] getNet]
+    foreach iterm [$root getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr untreed
+        }
+    }
+    set flops 0
+    set macros 0
+    set unreached 0
+    set latest -1e30
+    set earliest 1e30
+    set latest_pin ""
+    set earliest_pin ""
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master]} continue
+        if {[string match fakeram* $master]} {
+            incr macros
+        } else {
+            incr flops
+        }
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+            if {$unreached < 10} {
+                puts "clock_tree: unreached [get_full_name $pin] ($early $late)"
+            }
+            incr unreached
+            continue
+        }
+        if {$late > $latest} {
+            set latest $late
+            set latest_pin [get_full_name $pin]
+        }
+        if {$early < $earliest} {
+            set earliest $early
+            set earliest_pin [get_full_name $pin]
+        }
+    }
+    puts "clock_tree: $clock latest [format %.1f $latest] ps at $latest_pin"
+    puts "clock_tree: $clock earliest [format %.1f $earliest] ps at $earliest_pin"
+    puts "clock_tree: result $clock $::env(CHECK_CORNER) flops $flops macros $macros unreached $unreached\
+        root_loads $untreed insertion [format %.2f $latest] earliest [format %.2f $earliest] skew [format %.2f [expr {$latest - $earliest}]]"
+}
