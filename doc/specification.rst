@@ -155,10 +155,17 @@ Starvation guard
    instructions are in the intake, each of which can deny the older one once
    in its first arbitration cycle, after which the oldest candidate wins. The
    guard therefore bounds the wait of every instruction as long as write-backs
-   do not take its banks in every cycle.
+   do not take its banks in every cycle. ``iss_ready`` is low from the cycle
+   after the second denial.
+
+   Under round robin a read lost to another collector is not a denial. Each
+   bank's pointer grants a waiting collector within ``COLLECTORS-1`` of the
+   bank's free cycles, and this bounds the wait together with the guard.
 
 Dispatch
-   The descriptor, collector number and source kinds of the completing
+   The descriptor, collector number and source kinds (after the remap
+   lookup, so that a uniform source through an invalid entry counts as none)
+   of the completing
    instruction pass through a four-stage dispatch schedule, which reaches the
    dispatch stage in the cycle in which the last operand lands in the slots.
    An instruction that completes in cycle ``g`` is on ``iss_credit_valid`` in
@@ -187,13 +194,15 @@ uniform offsets                    uniform over 0 to 31, slots uniform over 32
 lane mask                          all lanes in 75% of instructions
 write-back                         90% of instructions, 10 cycles after the
                                    credit, to a register that no instruction
-                                   in flight reads; one per cycle, in order
+                                   in flight reads, drawn when the credit is
+                                   given; one per cycle, in order
 preload                            none while instructions run
 =================================  ===========================================
 
 Figures
    ``ipc_permille`` is 1,000 times the number of instructions divided by the
-   cycles from the first acceptance to the last ``opd_valid``. The target is
+   cycles from the first acceptance edge to the last cycle with
+   ``opd_valid`` high. The target is
    700 or more.
 
    ``latency_cycles`` is the largest number of cycles from acceptance (edge 0)
@@ -201,10 +210,11 @@ Figures
    met no conflict. An instruction accepted at edge 0 met no conflict when all
    of these hold, each of which can be seen at the ports:
 
-   - fewer than ``COLLECTORS`` earlier instructions are without a credit at
-     edge 2, so a collector is free for it in cycle 1;
-   - no earlier instruction that reads one of its banks is without a credit at
-     edge 2;
+   - fewer than ``COLLECTORS`` earlier instructions are without a credit,
+     that is, have not had ``iss_credit_valid`` high in cycle 2 or earlier, so
+     a collector is free for it in cycle 1;
+   - no earlier instruction that reads one of its banks is without a credit
+     in that sense;
    - no write-back to one of its register banks is registered at edge 2;
    - no two of its sources use the same bank.
 
@@ -285,6 +295,11 @@ Minimum reset lengths
    (4 ns): one cycle for the first sample, one for metastability and two for
    the third flop to hold the logic in reset at one edge with margin.
 
+   Once released, ``rst_fabric_n`` must stay high for at least 4 cycles of
+   ``clk_fabric`` before it falls again. A shorter high pulse can let a
+   ``pre_credit`` appear while the port is low again, which the command
+   processor ignores because it is in reset then.
+
    ``rst_fabric_n`` must be low for at least 16 cycles of ``clk_fabric``
    (20 ns). The read pointer is cleared at most 7 ns after the port falls and
    is seen through the write side's synchronizer 3.75 ns later, so both
@@ -297,6 +312,17 @@ First use after reset
    ``pre_credit``. After a fabric reset the first ``pre_credit`` is high in
    the cycle that begins at the fourth or fifth rising edge of ``clk_fabric``
    after the port rises, and seven more follow in consecutive cycles.
+
+What the models found
+---------------------
+
+The Murphi models of the preload link and of the arbiter pipeline, and the
+Python model on the shader-trace workload, found no error in this
+specification. Writing them settled the four points added above: the
+round-robin bound beside the starvation guard, the source kinds after the
+remap lookup in the dispatch schedule, the reading of "without a credit" in
+the latency figure, and the minimum high time of ``rst_fabric_n``. The models
+document gives what each model leaves out.
 
 Floorplan
 ---------

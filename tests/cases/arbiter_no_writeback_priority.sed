@@ -1,0 +1,2 @@
+# Reads are granted on a bank that a write-back holds.
+s/^  WRITEBACK_PRIORITY: true;/  WRITEBACK_PRIORITY: false;/

@@ -1,0 +1,2 @@
+# The credit logic holds back one entry.
+s/^  CREDIT_LIMIT: DEPTH;/  CREDIT_LIMIT: DEPTH - 1;/
