@@ -7,6 +7,7 @@ WORK_HOME := $(CURDIR)/$(BUILD)
 STAGES := $(WORK_HOME)/results/asap7/irwell_opc/base
 LOGS := $(WORK_HOME)/logs/asap7/irwell_opc/base
 PYTHON ?= python3
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The platform's list is replaced on the command line, so it is repeated here.
 # DFFHQx4 has no scan twin. SLVT is left to repair.
@@ -24,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts route final signoff flow-report ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
+.PHONY: synth floorplan place cts route final signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
 
 # Flow stages
 
@@ -71,17 +72,28 @@ final: $(STAGES)/3_place.odb
 	$(MAKE) --no-print-directory flow-report
 
 flow-report:
-	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl \
-		RUN_LOG_NAME_STEM=flow_report IRWELL_REPORT=$(WORK_HOME)/reports/final_timing.txt
+	for mode in func shift; do \
+		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/final_report.tcl \
+			RUN_LOG_NAME_STEM=flow_report_$$mode IRWELL_MODE=$$mode \
+			IRWELL_REPORT=$(WORK_HOME)/reports/final_timing_$$mode.txt || exit 1; \
+	done
 	$(PYTHON) scripts/flow_report.py --work $(WORK_HOME) --out $(WORK_HOME)/reports/closure.txt
-	$(OPENROAD_PYTHON) scripts/layout_picture.py --odb $(STAGES)/6_final.odb --out $(WORK_HOME)/reports/layout.png
+	$(PICTURE_PYTHON) scripts/layout_picture.py --gds $(STAGES)/6_final.gds \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --out $(WORK_HOME)/reports/layout.png
+
+# Show that the summary fails on a global route log cut off before its congestion report
+flow-report-selftest:
+	@echo "selftest: a global route log without its congestion report must fail the summary"
+	@if $(PYTHON) scripts/flow_report.py --work tests/cases/flow_report_work --out $(WORK_HOME)/selftest/closure.txt; then \
+		echo "selftest: FAIL (the cut-off log passed)"; exit 1; \
+	else echo "selftest: PASS (the cut-off log failed)"; fi
 
 # Rebuild everything from the checkout, then run the whole sign-off
 signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory final
-	signoff run signoff/irwell_opc.toml
+	signoff run signoff/irwell_opc.toml -j $(NUM_CORES)
 
 # Placement gate for CI: stops at global placement and fails on any check
 ci-place: floorplan

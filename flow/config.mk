@@ -19,6 +19,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
+# The adder map is left empty, because the stock one builds the remap addition as a ripple carry of about 400 ps.
+export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL ?= 0
 
@@ -40,12 +42,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
+# Parasitics
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
+
 # Repair
-export HOLD_SLACK_MARGIN = 20
+# The hold margin covers the few ps by which the flow's estimate and the extracted layout differ.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 0
 
 # Clock tree
+# The macro tree holds the 65 clock gates, since the SRAMs are off the clock during the build. Its clusters are kept
+# small, because the default of 168 um spreads the gates' arrivals.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -distance_between_buffers 100 \
+	-macro_clustering_max_diameter 40 -macro_clustering_size 4
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export IRWELL_SDC = $(SDC_FILE)
@@ -53,3 +64,5 @@ export IRWELL_SDC = $(SDC_FILE)
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_grt.tcl

@@ -40,11 +40,11 @@ def main():
         straps[name] = sorted(found)
         print(f"bumps: {name} has {len(found)} {args.layer} straps", file=sys.stderr)
 
-    # Put a bump at the centre of each grid cell, the nets alternating like a chessboard
+    # Put a bump on each grid point inside the die, the nets alternating like a chessboard
     # Each bump feeds every strap of its net under its pad, at the bump's height.
     points = {"VDD": [], "VSS": []}
-    columns = int(die.dx() / dbu // args.pitch)
-    rows = int(die.dy() / dbu // args.pitch)
+    columns = int((die.dx() / dbu - args.pitch / 2) // args.pitch) + 1
+    rows = int((die.dy() / dbu - args.pitch / 2) // args.pitch) + 1
     for column in range(columns):
         for row in range(rows):
             x = die.xMin() / dbu + (column + 0.5) * args.pitch
@@ -57,8 +57,12 @@ def main():
                 points[name].append((round(strap[0], 3), round(y, 3)))
     for name in ("VDD", "VSS"):
         print(f"bumps: {name} fed at {len(points[name])} points", file=sys.stderr)
-        entries = ", ".join(f'["{args.layer}", {x}, {y}]' for x, y in points[name])
-        print(f"sources.{name} = [{entries}]")
+        entries = [f'["{args.layer}", {x}, {y}]' for x, y in points[name]]
+        lines = [", ".join(entries[start:start + 4]) for start in range(0, len(entries), 4)]
+        print(f"sources.{name} = [")
+        for line in lines:
+            print(f"    {line},")
+        print("]")
 
 
 if __name__ == "__main__":

@@ -27,7 +27,8 @@ def main():
     view.load_layout(args.gds, True)
     view.load_layer_props(args.layers)
     layout = view.cellview(0).layout()
-    top = layout.top_cell()
+    top = max(layout.top_cells(), key=lambda cell: cell.dbbox().area())
+    view.select_cell(top.cell_index(), 0)
     view.max_hier()
     view.zoom_fit()
 

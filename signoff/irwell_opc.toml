@@ -81,3 +81,22 @@ reason = "Gray-coded FIFO pointers, one bit changing per step"
 scheme = "qualified"
 from = ["u_preload_fifo.storage_data*", "u_preload_fifo.storage_last*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+# Supply feed points
+# The core's flip-chip bumps stand on a 50 um grid over the block, VDD and VSS alternating. Each bump feeds the M9
+# straps of its net under its 16 um pad. The points are written by scripts/bump_sources.py from the placed database.
+[power]
+sources.VDD = [
+    ["M9", 20.36, 25.0], ["M9", 32.36, 25.0], ["M9", 20.36, 125.0], ["M9", 32.36, 125.0],
+    ["M9", 68.36, 75.0], ["M9", 80.36, 75.0], ["M9", 68.36, 175.0], ["M9", 80.36, 175.0],
+    ["M9", 128.36, 25.0], ["M9", 128.36, 125.0], ["M9", 176.36, 75.0], ["M9", 176.36, 175.0],
+    ["M9", 224.36, 25.0], ["M9", 224.36, 125.0], ["M9", 272.36, 75.0], ["M9", 272.36, 175.0],
+    ["M9", 320.36, 25.0], ["M9", 332.36, 25.0], ["M9", 320.36, 125.0], ["M9", 332.36, 125.0],
+]
+sources.VSS = [
+    ["M9", 17.16, 75.0], ["M9", 29.16, 75.0], ["M9", 17.16, 175.0], ["M9", 29.16, 175.0],
+    ["M9", 77.16, 25.0], ["M9", 77.16, 125.0], ["M9", 125.16, 75.0], ["M9", 125.16, 175.0],
+    ["M9", 173.16, 25.0], ["M9", 173.16, 125.0], ["M9", 221.16, 75.0], ["M9", 221.16, 175.0],
+    ["M9", 269.16, 25.0], ["M9", 281.16, 25.0], ["M9", 269.16, 125.0], ["M9", 281.16, 125.0],
+    ["M9", 317.16, 75.0], ["M9", 329.16, 75.0], ["M9", 317.16, 175.0], ["M9", 329.16, 175.0],
+]

@@ -1,0 +1,155 @@
+# Irwell-OPC clock and slack reports
+
+proc clock_emit {channel text} {
+    puts $text
+    puts $channel $text
+    flush $channel
+}
+
+# List the clock pins of flops and SRAMs
+proc clock_sinks {} {
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            lappend sinks [get_pins -quiet "[$inst getName]/clk"]
+        } elseif {[regexp {^(SDFH|DFF)} [$master getName]]} {
+            lappend sinks [get_pins -quiet "[$inst getName]/CLK"]
+        }
+    }
+    return $sinks
+}
+
+# Read a pin's rising clock arrival at each corner as {clock,corner seconds}
+proc clock_arrivals {pin side} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} continue
+        set key $clock,$corner
+        set time [$path arrival]
+        if {![dict exists $found $key] || ($side eq "max" ? $time > [dict get $found $key] : $time < [dict get $found $key])} {
+            dict set found $key $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# Report insertion and skew over every sink
+# Insertion is the late arrival, and skew the spread of late arrivals, SRAMs included.
+proc clock_report {channel label} {
+    clock_emit $channel "clock tree $label (late arrivals, every flop and SRAM)"
+    sta::worst_slack_cmd max
+    set late {}
+    set kinds {}
+    foreach pin [clock_sinks] {
+        if {$pin eq ""} continue
+        set kind [expr {[string match */clk [get_full_name $pin]] ? "sram" : "flop"}]
+        dict for {key time} [clock_arrivals $pin max] {
+            dict lappend late $key $time
+            dict lappend kinds $key,$kind $time
+        }
+    }
+    foreach clock {clk_shader clk_fabric} {
+        foreach corner {slow fast} {
+            set key $clock,$corner
+            if {![dict exists $late $key]} {
+                clock_emit $channel [format "clock %-10s %-4s no sinks reached" $clock $corner]
+                continue
+            }
+            set times [dict get $late $key]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set line [format "clock %-10s %-4s sinks %5d  insertion %6.1f ps  earliest %6.1f ps  skew %6.1f ps" $clock \
+                $corner [llength $times] [sta::time_sta_ui $high] [sta::time_sta_ui $low] [sta::time_sta_ui [expr {$high - $low}]]]
+            if {[dict exists $kinds $key,sram]} {
+                set srams [dict get $kinds $key,sram]
+                append line [format "  SRAMs %d at %.1f to %.1f ps" [llength $srams] \
+                    [sta::time_sta_ui [tcl::mathfunc::min {*}$srams]] [sta::time_sta_ui [tcl::mathfunc::max {*}$srams]]]
+            }
+            clock_emit $channel $line
+        }
+    }
+}
+
+# Sort hold misses and near misses by endpoint kind
+proc hold_report {channel label} {
+    foreach corner {slow fast} {
+        set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 30]
+        set counts [dict create]
+        foreach end $ends {
+            set pin [$end pin]
+            set name [get_full_name $pin]
+            if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+                set kind sram
+            } elseif {[string match */SI $name]} {
+                set kind scan
+            } elseif {[string match */D $name]} {
+                set kind data
+            } else {
+                set kind other
+            }
+            set slack [sta::time_sta_ui [$end slack]]
+            set bucket [expr {$slack < 0 ? "<0" : ($slack < 5 ? "0-5" : ($slack < 10 ? "5-10" : ($slack < 20 ? "10-20" : "20-30")))}]
+            dict incr counts $kind,$bucket
+        }
+        clock_emit $channel "hold $label, $corner: endpoints by slack in ps"
+        clock_emit $channel [format "  %-6s %7s %7s %7s %7s %7s" kind <0 0-5 5-10 10-20 20-30]
+        foreach kind {sram scan data other} {
+            set row [format "  %-6s" $kind]
+            foreach bucket {<0 0-5 5-10 10-20 20-30} {
+                append row [format " %7d" [expr {[dict exists $counts $kind,$bucket] ? [dict get $counts $kind,$bucket] : 0}]]
+            }
+            clock_emit $channel $row
+        }
+    }
+}
+
+# Report slack by clock and corner
+proc slack_report {channel label} {
+    clock_emit $channel "slack $label"
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            foreach clock {clk_shader clk_fabric} {
+                set ends [find_timing_paths -path_group $clock -scenes $corner -path_delay $side \
+                    -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+                set total 0.0
+                foreach end $ends {
+                    set total [expr {$total + [$end slack]}]
+                }
+                set worst [lindex [find_timing_paths -path_group $clock -scenes $corner -path_delay $side] 0]
+                set worst_slack [expr {$worst eq "" ? "none" : [format %.1f [sta::time_sta_ui [$worst slack]]]}]
+                clock_emit $channel [format "slack %-4s %-5s %-10s WNS %8s ps  TNS %10.1f ps  failing %6d" $corner \
+                    [expr {$side eq "max" ? "setup" : "hold"}] $clock $worst_slack [sta::time_sta_ui $total] [llength $ends]]
+            }
+        }
+    }
+}
+
+# Count cells that repair added
+proc repair_count {channel} {
+    set block [ord::get_db_block]
+    set counts [dict create]
+    set areas [dict create]
+    set dbu [$block getDbUnitsPerMicron]
+    set total 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+        set total [expr {$total + $area}]
+        if {[regexp {^(hold|clkbuf|clkdelay|clkload|delaybuf|rebuffer|split|clone|wire|max_cap|max_length)} [$inst getName] -> kind]} {
+            dict incr counts $kind
+            dict set areas $kind [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0.0) + $area}]
+        }
+    }
+    clock_emit $channel [format "cells: area %.1f um2 without macros, taps and fill" $total]
+    foreach kind [lsort [dict keys $counts]] {
+        clock_emit $channel [format "cells: %-10s %6d  %8.1f um2  %5.1f%% of cell area" $kind [dict get $counts $kind] \
+            [dict get $areas $kind] [expr {100.0 * [dict get $areas $kind] / $total}]]
+    }
+}
