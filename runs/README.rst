@@ -39,3 +39,13 @@ one whose files the run used.
      - not run
      - not reported
      - `a0_trial_cts.rst <a0_trial_cts.rst>`_
+   * - a0-route-1
+     - c601fc4
+     - detailed route (in progress)
+     - +99.3 (after the tree)
+     - 0
+     - -4.3 (4 endpoints, after the tree); met within 5 ps margin after global route
+     - 0
+     - not finished
+     - not reported
+     - `a0_route_1.rst <a0_route_1.rst>`_
