@@ -1,4 +1,4 @@
-# Irwell-OPC check helpers
+# Irwell-OPC common check routines
 
 import argparse
 import json

@@ -40,7 +40,7 @@ def main():
     # Global route overflow and repair
     print("flow_report: reading the global route log")
     grt = read(logs / "5_1_grt.log")
-    totals = need(re.findall(r"^Total\s.*$", grt, re.M), "congestion total", "5_1_grt.log")
+    totals = need(re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%.*$", grt, re.M), "congestion total", "5_1_grt.log")
     out.append("")
     out.append("== Global route (last congestion report)")
     out.append("Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow")
