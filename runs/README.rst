@@ -46,6 +46,6 @@ one whose files the run used.
      - 0
      - -4.3 (4 endpoints, after the tree); met within 5 ps margin after global route
      - 0
-     - not finished
+     - 8,529 after the first optimization iteration (routing not finished)
      - not reported
      - `a0_route_1.rst <a0_route_1.rst>`_

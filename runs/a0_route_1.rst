@@ -52,6 +52,14 @@ register tree's branches to the north-east slices are the next work. Most
 hold misses before repair are on scan paths (934 below zero at SS), then on
 data and SRAM inputs.
 
+Detailed route, first iterations::
+
+    [INFO DRT-0199]   Number of violations = 31550.
+    [INFO DRT-0199]   Number of violations = 8529.
+
+The router was in its second optimization iteration, at about 55 minutes and
+32 GB, when this record was written. It was converging but had not finished.
+
 Not yet checked
 ---------------
 
