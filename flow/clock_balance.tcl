@@ -66,12 +66,29 @@ proc clock_slew_worst {} {
     return [list $worst $worst_net]
 }
 
+# Tell whether a clock net lies below the trunk
+# Its loads are registers, macros, clock gates, or buffers that the tree builder put below its H-tree (leaf, load,
+# delay and SRAM chain buffers). A net that drives an H-tree buffer is a trunk.
+proc clock_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^clkbuf_[0-9]+_} [$inst getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Repair the clock nets over 75 ps
-# The tree builder hangs a few distant leaves on a nearby tap, and repair_design leaves clock nets alone. A driver is
-# first upsized, which fixes the nets that are short of drive. On a net that is long, the loads more than 50 um from
-# the driver move behind a chain of buffers at most 60 um apart, which ends at their centre. SRAM chains are built to
-# length and left alone. Later passes only upsize, which catches a parent net that an upsized child now loads, because
-# a split found there would move a trunk of the tree.
+# The tree builder shares its H-tree leaves out evenly, so where the registers are sparse, as between SRAM columns, a
+# leaf net reaches cluster buffers up to 126 um away; repair_design leaves clock nets alone. A driver is first upsized,
+# which fixes the nets that are short of drive. On a long net below the trunk, the loads more than 50 um from the
+# driver move behind a chain of buffers at most 60 um apart, which ends at their centre. A trunk net is only upsized:
+# run a0-route-3 split seven trunk nets, and the leaf balance then delayed 1,016 of 1,340 leaves, with a spread of
+# 250 ps on the extracted wires. The trunk is kept short by the tree builder's distance between buffers instead. SRAM
+# chains are built to length and left alone. Later passes only upsize, which catches a parent net that an upsized
+# child now loads.
 set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set clock_slew_limit 75.0
 set reach [expr {50 * $dbu}]
@@ -97,7 +114,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             continue
         }
         replace_cell [get_cells [$driver getName]] $original
-        if {$pass > 0} {
+        if {$pass > 0 || ![clock_leaf_net $net]} {
             puts [format "cts: %s left at %.1f ps" [$net getName] [clock_net_slew $net]]
             continue
         }

@@ -59,9 +59,10 @@ export SKIP_REPORT_METRICS ?= 0
 # The macro tree holds the 65 clock gates, since the SRAMs are off the clock during the build. Its clusters are kept
 # small, because the default of 168 um spreads the gates' arrivals. SLVT buffers took 44 ps off the insertion delay
 # at SS for about 1,600 cells. Fixed sink clusters of 30 within 50 um gave a third as many leaves and tree nets near
-# 280 ps, so the register clusters are left to the builder, whose leaf nets stay under 65 ps. Long tree nets are
-# repaired after the build.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -distance_between_buffers 100 \
+# 280 ps, so the register clusters are left to the builder, whose leaf nets stay under 65 ps. Buffers stand at most
+# 50 um apart on the trunk: at 100 um two trunk nets stood at 101 and 106 ps on the estimate, which neither upsizing
+# nor a split can mend without moving a quarter of the tree. Long nets below the trunk are repaired after the build.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -distance_between_buffers 50 \
 	-macro_clustering_max_diameter 40 -macro_clustering_size 4
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -73,3 +74,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_grt.tcl
