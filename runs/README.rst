@@ -91,11 +91,21 @@ one whose files the run used.
      - `a0_eco_1.rst <a0_eco_1.rst>`_
    * - a0-route-3
      - f919dce
-     - detailed route
-     - +102.3 (after the tree, estimate)
+     - GDS and the whole sign-off (scratch configuration, not recorded)
+     - +17.7 (flow, extracted); setup met at sign-off
      - 0
-     - -4.2 (17 endpoints, after the tree, estimate)
+     - -5.7 (12 endpoints, sign-off)
      - 0
-     - 0 router violations
+     - 0 router violations; sign-off drc pass
      - not reported
      - `a0_route_3.rst <a0_route_3.rst>`_
+   * - a0-trial-cts-split (four builds)
+     - a42d999
+     - clock tree on run a0-route-3's placement, no repair
+     - not reported
+     - not reported
+     - not reported
+     - not run
+     - not run
+     - not reported
+     - `a0_trial_cts_split.rst <a0_trial_cts_split.rst>`_

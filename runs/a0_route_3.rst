@@ -84,8 +84,9 @@ after the port and the spread is 250.5 ps at SS, against 366.2 ps and
 +129.1 ps to +17.7 ps. The 204 hold misses are the "other" endpoints
 (not flops or SRAMs), which follow the same spread. The clock-net step of
 commit 937d59a splits long tree nets behind added buffers; on this
-placement it delayed part of the register tree by over 100 ps. That step
-must be undone or balanced before the next run.
+placement it delayed part of the register tree by over 100 ps. The
+trial of the split rule (a0_trial_cts_split.rst) found why and fixed it for
+run a0-route-4.
 
 Sign-off
 --------
@@ -113,8 +114,17 @@ of the session these groups had reported:
    * - electrical
      - slew: 99 pins over 100 ps at SS (worst 233.9 ps at
        ``u_uniform.route_delay[30]/SI``), 57 at TT, 49 at FF
-   * - drc, mutants and the rest
-     - still running when the session ended
+   * - exceptions, constrained, sdc, mutants
+     - pass (mutants: 13, 15 and 29 set aside by rule and redrawn)
+   * - clocks
+     - port-register skew 77.0 ps at SS against 50 ps (466 of 2,233
+       registers over), 70.3 ps at TT, 66.7 ps at FF; clock-pin slew
+       101.1 ps at TT against 60 ps on 2 pins
+   * - drc
+     - pass, run alone afterwards (``--only drc``, 1,080 s): no marker
+       beyond the rules that stock blocks break, on 150 of the die's 748
+       windows; 65,255 markers in 18 stock rules, not judged. The grid's
+       V6 spacing and M6 width markers of run a0-route-2 are gone.
 
 The project's clock-tree check on the extracted wires: insertion 469.4 ps,
 skew 249.0 ps, clock-net transition 169.9 ps, all failing. SLVT 3.98%, hold
