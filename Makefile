@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts cts-trial route eco final signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
+.PHONY: synth floorplan place cts cts-trial route eco eco-retry-selftest final signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
 
 # Flow stages
 
@@ -80,7 +80,20 @@ route: $(STAGES)/3_place.odb
 eco: $(STAGES)/3_place.odb
 	$(ORFS) route DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access 3 \
+		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Show that the ECO retry runs again only while the router names new nets, and at most the given number of times
+eco-retry-selftest:
+	@echo "selftest: a route that names a new net each time must stop after three tries, and a plain failure at once"
+	@mkdir -p $(WORK_HOME)/selftest && rm -f $(WORK_HOME)/selftest/retry.list
+	@if sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 sh -c 'echo net >> $(WORK_HOME)/selftest/retry.list; false'; \
+	then echo "selftest: FAIL (the failing route passed)"; exit 1; fi
+	@test "$$(wc -l < $(WORK_HOME)/selftest/retry.list)" -eq 3 || { echo "selftest: FAIL (not three tries)"; exit 1; }
+	@if sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 false; \
+	then echo "selftest: FAIL (the plain failure passed)"; exit 1; fi
+	@sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 true || { echo "selftest: FAIL (a route that passed failed)"; exit 1; }
+	@echo "selftest: PASS (three tries, then failed; a plain failure failed at once; a pass passed)"
 
 final: $(STAGES)/3_place.odb
 	$(ORFS) finish DONT_USE_CELLS='$(REPAIR_DONT_USE)'

@@ -11,6 +11,7 @@ STEPS = [
     ("function sign-off", ["signoff", "run", "signoff/irwell_opc.toml", "--only",
                            "lock,design,bench,coverage,mutants", "--out", "build/ci/function"]),
     ("own checks self-test", ["make", "--no-print-directory", "checks-selftest"]),
+    ("ECO retry self-test", ["make", "--no-print-directory", "eco-retry-selftest"]),
     ("model self-test", ["make", "--no-print-directory", "model-selftest"]),
     ("flow through global placement", ["make", "--no-print-directory", "ci-place"]),
     ("placement check self-test", ["make", "--no-print-directory", "ci-selftest"]),
