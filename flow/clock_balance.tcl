@@ -92,7 +92,8 @@ proc clock_leaf_net {net} {
 set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set clock_slew_limit 75.0
 set reach [expr {50 * $dbu}]
-set spacing [expr {60.0 * $dbu}]
+set spacing [expr {40.0 * $dbu}]
+set group_span [expr {40 * $dbu}]
 set upsized 0
 set splits 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -120,43 +121,85 @@ for {set pass 0} {$pass < 3} {incr pass} {
         }
         lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
         set far {}
-        set sum_x 0.0
-        set sum_y 0.0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             lassign [$iterm getAvgXY] found x y
-            if {abs($x - $from_x) + abs($y - $from_y) <= $reach} continue
-            lappend far $iterm
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+            if {abs($x - $from_x) + abs($y - $from_y) > $reach} {
+                lappend far $iterm
+            }
         }
         if {![llength $far]} {
             puts [format "cts: %s at %.1f ps has no load beyond 50 um" [$net getName] $slew]
             continue
         }
-        set to_x [expr {$sum_x / [llength $far]}]
-        set to_y [expr {$sum_y / [llength $far]}]
-        set length [expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / $spacing)))}]
-        set input $net
-        for {set step 1} {$step <= $length} {incr step} {
-            set fraction [expr {double($step) / $length}]
-            set buffer [odb::dbInst_create $block $split_master "clksplit_${splits}_$step"]
-            $buffer setSourceType TIMING
-            $buffer setLocation [expr {int($from_x + $fraction * ($to_x - $from_x))}] \
-                [expr {int($from_y + $fraction * ($to_y - $from_y))}]
-            $buffer setPlacementStatus PLACED
-            set output [odb::dbNet_create $block "clknet_split_${splits}_$step"]
-            $output setSigType CLOCK
-            [$buffer findITerm A] connect $input
-            [$buffer findITerm Y] connect $output
-            set input $output
+        # Group the far loads: the farthest load not yet grouped starts a group, which takes every far load within
+        # the group span of it. Each group gets its own chain, so that no chain end reaches loads on two sides.
+        set groups {}
+        while {[llength $far]} {
+            set seed ""
+            set best -1
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] found x y
+                set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+                if {$distance > $best} {
+                    set best $distance
+                    set seed $iterm
+                }
+            }
+            lassign [$seed getAvgXY] found seed_x seed_y
+            set group {}
+            set rest {}
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] found x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} {
+                    lappend group $iterm
+                } else {
+                    lappend rest $iterm
+                }
+            }
+            lappend groups $group
+            set far $rest
         }
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $input
+        set moved 0
+        set added 0
+        set index 0
+        foreach group $groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] found x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set to_x [expr {$sum_x / [llength $group]}]
+            set to_y [expr {$sum_y / [llength $group]}]
+            set length [expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / $spacing)))}]
+            set input $net
+            for {set step 1} {$step <= $length} {incr step} {
+                set fraction [expr {double($step) / $length}]
+                set name "${splits}_${index}_$step"
+                set buffer [odb::dbInst_create $block $split_master "clksplit_$name"]
+                $buffer setSourceType TIMING
+                $buffer setLocation [expr {int($from_x + $fraction * ($to_x - $from_x))}] \
+                    [expr {int($from_y + $fraction * ($to_y - $from_y))}]
+                $buffer setPlacementStatus PLACED
+                set output [odb::dbNet_create $block "clknet_split_$name"]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $output
+                set input $output
+                incr added
+            }
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $input
+                incr moved
+            }
+            incr index
         }
         estimate_parasitics -placement
-        puts [format "cts: %s at %.1f ps, %d loads moved behind %d buffers" [$net getName] $slew [llength $far] $length]
+        puts [format "cts: %s at %.1f ps, %d loads in %d groups moved behind %d buffers" [$net getName] $slew $moved \
+            [llength $groups] $added]
         incr splits
     }
 }

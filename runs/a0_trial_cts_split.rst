@@ -106,3 +106,50 @@ What was not tried
 The tree builder's own options for the leaf assignment
 (``-clustering_unbalance_ratio``, ``-sink_clustering_levels``) were not
 tried; their effect on the leaf nets is not known here.
+
+Judged on the global route estimate
+-----------------------------------
+
+Run a0-route-4 (trunk buffers 50 um apart, splits below the trunk) left
+every clock net at or under 74.7 ps on the placement estimate after its
+tree, yet its global route step listed clock pins over 100 ps on the global
+route estimate (``clkbuf_regs_0_clk_shader/A`` at 120.6 ps). A probe then
+globally routed trial trees without repair (scratch script, 4 threads) and
+listed every clock net over 75 ps on the global route estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock nets over 75 ps (global route estimate)
+     - Worst
+     - Insertion, skew at SS (placement estimate)
+   * - run a0-route-4, after its global route repair
+     - 8: three split nets, two H-tree leaf nets, a clock-gate leaf net,
+       a gated trunk net
+     - 152.3 ps (``clknet_split_0_2``, loads 40 to 52 um away)
+     - 388.5 ps, 84.0 ps
+   * - splits below the trunk, one chain per net (the a0-route-4 rule)
+     - 6
+     - 123.8 ps (``clknet_5_20__leaf_clk_shader_regs``)
+     - 388.4 ps, 84.1 ps
+   * - far loads grouped within 40 um, one chain per group, buffers
+       40 um apart
+     - 4, none of them a split net
+     - 117.5 ps (``clknet_5_20__leaf_clk_shader_regs``)
+     - 393.4 ps, 84.5 ps
+   * - grouped, with clock wires estimated at the platform's correlated
+       51 ohm/um instead of M5's 19
+     - 2
+     - 110.9 ps (``clknet_leaf_12_clk_shader``)
+     - 478.4 ps, 144.0 ps (on the higher resistance)
+
+One chain for all far loads of a net ends at their centre, so when the far
+loads lie on two sides the chain's last net is long again; a chain per group
+mends that. The nets that remain were at or under 75 ps on the placement
+estimate and were never repaired: the M5 estimate reads long clock nets
+low. The grouped split is in the flow from the commit that adds this
+section, after run a0-route-4, and has not been through detailed route. The
+remaining nets need the clock-net repair judged on the global route
+estimate, or a clock wire estimate that matches the router; neither has
+been tried beyond this probe.
