@@ -168,28 +168,34 @@ proc legalize {keep displacement} {
 
 # Legalize the resized cells within 1 um in x and in y, before any cell is added
 # The placer bounds each axis, and the 2 um limit holds for the sum of both moves. A cell that finds no room goes
-# back to its old size and place, and its net is left to the buffering below.
-remove_fillers
-set restored 0
-for {set attempt 1} {1} {incr attempt} {
-    lassign [legalize {unchanged moved} {-max_displacement {1 1}}] failed message log
-    if {!$failed} break
-    set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $log]
-    if {$attempt >= 3 || [llength $names] == 0} {
-        error "b0: the resized cells could not be legalized within 1 um an axis: $message"
-    }
-    foreach {line name} $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [eco_kind $inst] ne "resized"} {
-            error "b0: $name could not be legalized and was not resized"
+# back to its old size and place, and its net is left to the buffering below. Each try restores at least one cell; on
+# run a0-route-4 the placer named two cells, then a third beside them, so up to 20 tries are allowed.
+proc legalize_resized {} {
+    set block [ord::get_db_block]
+    set restored 0
+    for {set attempt 1} {1} {incr attempt} {
+        lassign [legalize {unchanged moved} {-max_displacement {1 1}}] failed message log
+        if {!$failed} break
+        set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $log]
+        if {$attempt >= 20 || [llength $names] == 0} {
+            error "b0: the resized cells could not be legalized within 1 um an axis: $message"
         }
-        lassign [dict get $::eco_before $name] master x y orient
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setLocation $x $y
-        $inst setOrient $orient
-        incr restored
+        foreach {line name} $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [eco_kind $inst] ne "resized"} {
+                error "b0: $name could not be legalized and was not resized"
+            }
+            lassign [dict get $::eco_before $name] master x y orient
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setLocation $x $y
+            $inst setOrient $orient
+            incr restored
+        }
     }
+    return $restored
 }
+remove_fillers
+set restored [legalize_resized]
 clock_emit $report "b0: resized cells legalized, $restored of them back at their old size for want of room"
 
 # Estimate the wires again and read A0's extraction back
@@ -327,10 +333,8 @@ lassign [legalize {unchanged moved resized} {}] failed message
 if {$failed} {
     error "b0: the added cells could not be placed: $message"
 }
-lassign [legalize {unchanged moved added} {-max_displacement {1 1}}] failed message
-if {$failed} {
-    error "b0: the resized cells could not be legalized within 1 um an axis: $message"
-}
+set restored [legalize_resized]
+clock_emit $report "b0: cells resized by repair legalized, $restored of them back at their old size for want of room"
 
 # Legalize new and resized cells within 2 um
 eco_legalize $report
