@@ -144,9 +144,10 @@ foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$} $line -> name limit slew]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
+        # An output port: OpenSTA finds no net of a port object, so the database names the port's net
         set pin [get_ports $name]
         set kind data
-        set net [get_full_name [get_nets -of_objects $pin]]
+        set net [[[[ord::get_db_block] findBTerm $name] getNet] getName]
     } else {
         set kind [expr {[sta::is_clock $pin] ? "clock" : "data"}]
         set net [get_full_name [$pin net]]
