@@ -109,3 +109,13 @@ one whose files the run used.
      - not run
      - not reported
      - `a0_trial_cts_split.rst <a0_trial_cts_split.rst>`_
+   * - a0-route-4
+     - a42d999
+     - GDS and the whole sign-off (recorded)
+     - +34.8 (flow, extracted); setup met at sign-off
+     - 0
+     - -4.4 (12 endpoints, sign-off)
+     - 0
+     - 0 router violations; sign-off drc: no marker beyond stock rules
+     - 10,575
+     - `a0_route_4.rst <a0_route_4.rst>`_
