@@ -89,16 +89,16 @@ First round
      - minor
      - The flow repairs with one SDC that leaves ``scan_en`` and
        ``scan_mode`` free. The sign-off modes fix them by case analysis.
-     - sign-off timing, mode ``shift``, at SS, TT and FF on run a0-route-2:
-       setup met, hold short by up to 8.7 ps at FF on SRAM inputs, as in
-       ``func``
+     - sign-off timing, mode ``shift``, at SS, TT and FF on run a0-route-4:
+       setup met, hold short by up to 4.4 ps at FF on 12 data endpoints, as
+       in ``func`` (open; run a0-route-2 was short by 8.7 ps)
    * - R9
      - West-edge pins were planned on vertical layers, on which a vertical
        edge cannot take them.
      - serious
      - West-edge pins on M4 and M6, north and south pins on M5 and M7.
-     - floorplan check in CI; sign-off ``routing`` and ``lvs`` passed on run
-       a0-route-2
+     - floorplan check in CI; sign-off ``routing`` and ``lvs`` passed on runs
+       a0-route-2 and a0-route-4
    * - R10
      - The throughput estimate assumed a release that the pipeline did not
        have, and three collectors came to about 0.70 IPC.
@@ -114,9 +114,9 @@ First round
      - No advance is counted on. Macro inputs get hold buffers in A0, with a
        small hold margin, and the B0 cell count is estimated from A0's
        histograms first.
-     - sign-off hold at FF on run a0-route-2 (92 SRAM inputs short by up to
-       8.7 ps); hold buffers 3.89% of cell area and B0 estimate 1.93% by the
-       own checks on that run
+     - sign-off hold at FF on run a0-route-4: no SRAM input misses (run
+       a0-route-2: 92 short by up to 8.7 ps); hold buffers 7.67% of cell
+       area by the own checks on run a0-route-4
    * - R12
      - Decode, priority, completion choice and suppression ahead of the row
        mux and a 330 um wire to slice 3 came to about 1,050 ps at SS.
@@ -125,7 +125,7 @@ First round
        choice acts on the pending update, credit and dispatch schedule, and a
        read of a denied candidate is repeated.
      - placed timing at SS (arbiter to slice 3 command registers); sign-off
-       setup met on run a0-route-2, worst +129.1 ps at SS
+       setup met on run a0-route-4, worst +34.8 ps at SS
 
 Second round
 ------------

@@ -12,8 +12,11 @@ specification.
 
 Unless a row says otherwise, every figure here comes from the routed database
 of run a0-route-2 (flow at commit 677880d), measured by ``make handoff`` at
-commit c620934 with the extracted wires. Figures of revision A0 will change
-with later runs, and revision B0 has not been built yet.
+commit c620934 with the extracted wires. The views were rebuilt from run
+a0-route-4 (flow at commit a42d999) and read back, 11 of 11, but the port
+figures below were not yet updated from them; the drop table names its runs.
+Figures of revision A0 will change with later runs, and revision B0 has not
+been built yet.
 
 The views
 ---------
@@ -297,23 +300,20 @@ grid that the flow builds now.
 Revision           VDD drop                   VSS drop                  Limit
 ================== ========================== ========================= ==========
 A0, a0-route-2     85.1% (595 mV), fails      53.0%, fails              3% a rail
+A0, a0-route-4     2.32% (16.2 mV), passes    2.35% (16.5 mV), passes   3% a rail
 B0                 not yet run                not yet run               3% a rail
 ================== ========================== ========================= ==========
 
-The drop is sign-off's static analysis at the power of its workload, 123.8 mW
-at TT in run a0-route-2, with 2.0 mW for each ``fakeram_256x128`` and 1.2 mW
-for each ``fakeram_256x64`` as the specification gives. Both the power and
-the drop are estimates, because the SRAMs' power comes from their
-typical-only Liberty view and from those assumed figures. The A0 grid fails
-because no layer between the rails and M9 joins the straps of a net, so most
-straps and the SRAMs under them are fed through the rails. These figures
-will change with the next A0 run.
-
-The flow now builds a grid with such a layer for the next run. An M8 mesh over
-every rail joins the M9 straps, which are 1.96 um wide at an 8 um pitch, so
-that each bump feeds two straps of its net. The bump grid stays as above. No
-run has measured this grid yet, and the pins and straps of the next A0 views
-will differ from the table above.
+The drop is sign-off's static analysis at the power of its workload (123.8 mW
+at TT in run a0-route-2, 126.7 mW in run a0-route-4), with 2.0 mW for each
+``fakeram_256x128`` and 1.2 mW for each ``fakeram_256x64`` as the
+specification gives. Both the power and the drop are estimates, because the
+SRAMs' power comes from their typical-only Liberty view and from those
+assumed figures. Run a0-route-2's grid failed because no layer between the
+rails and M9 joined the straps of a net. The grid of run a0-route-4 has an M8
+mesh over every rail that joins the M9 straps, which are 1.96 um wide at an
+8 um pitch, so that each bump feeds two straps of its net, and M5 straps
+over the SRAMs stacked to the mesh.
 
 What the views leave out
 ------------------------
