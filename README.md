@@ -144,8 +144,8 @@ GNU make. The Murphi models also need Debian's `rumur`.
 The test command is `make ci`. It runs `signoff run --only
 lock,design,bench,coverage,mutants`, the model self-test, the flow through
 global placement with its checks, `signoff run --early` on that database and
-the self-tests of the project's own checks (each check is seen to fail on a
-bad input kept in `tests/cases/`), and ends with a line
+the self-tests of the project's own checks and of the ECO route retry (each
+is seen to fail on a bad input, kept in `tests/cases/` for the checks), and ends with a line
 `N passed, N failed`.
 
 ## Layout of the repository
