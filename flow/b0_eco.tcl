@@ -316,6 +316,20 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match
 set hold_repair [expr {[llength [$block getInsts]] - $before}]
 clock_emit $report "b0: $hold_repair cells added by repair_timing -hold, [dict size [hold_misses 0]] hold misses left"
 
+# Put the cells that repair moved back at their A0 place
+# The resizer may move a buffer of A0 that it rebuffers, with its size kept. On run a0-route-4 the 2 um check then
+# stopped on wire49985, 2.16 um from its A0 place. Back at its place, with its size kept, such a cell is unchanged, and
+# its routed wires meet its pins again; only its net's estimate moves back by the same distance.
+set returned 0
+foreach inst [$block getInsts] {
+    if {[eco_kind $inst] ne "moved"} continue
+    lassign [dict get $::eco_before [$inst getName]] master x y orient
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    incr returned
+}
+clock_emit $report "b0: $returned cells that repair moved put back at their A0 place"
+
 # Report the repair on A0's wires and the new nets' estimates
 set kinds [dict create added 0 resized 0]
 foreach inst [$block getInsts] {
