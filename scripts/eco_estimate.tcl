@@ -197,10 +197,10 @@ proc candidates {master} {
 set margin $::env(CHECK_SLEW_MARGIN)
 dict for {net limit} $slow {
     set driver ""
-    foreach pin [net_pins [get_nets $net]] {
-        if {[sta::pin_direction $pin] eq "output" && ![$pin is_top_level_port]} {
-            set driver $pin
-        }
+    # Only instance pins can drive here: an input port's net has no driver to resize, and get_ports gives port
+    # objects, which have no pin direction.
+    foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"] {
+        set driver $pin
     }
     if {$driver eq "" || [[[sta::sta_to_db_inst [$driver instance]] getMaster] isBlock]} {
         puts "eco_estimate: unsized $net none"
