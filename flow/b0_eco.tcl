@@ -148,52 +148,6 @@ dict for {name master} $resized {
 }
 clock_emit $report "b0: [dict size $resized] cells resized for transition, $swaps of them by a Vt swap alone"
 
-# Legalize with the cells of the given kinds locked, and return the placer's lines
-proc legalize {keep displacement} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [eco_kind $inst] in $keep} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    utl::teeStringBegin
-    set failed [catch {detailed_placement {*}$displacement} message]
-    set log [utl::teeStringEnd]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    return [list $failed $message $log]
-}
-
-# Legalize the resized cells within 1 um in x and in y, before any cell is added
-# The placer bounds each axis, and the 2 um limit holds for the sum of both moves. A cell that finds no room goes
-# back to its old size and place, and its net is left to the buffering below. Each try restores at least one cell; on
-# run a0-route-4 the placer named two cells, then a third beside them, so up to 20 tries are allowed.
-proc legalize_resized {} {
-    set block [ord::get_db_block]
-    set restored 0
-    for {set attempt 1} {1} {incr attempt} {
-        lassign [legalize {unchanged moved} {-max_displacement {1 1}}] failed message log
-        if {!$failed} break
-        set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $log]
-        if {$attempt >= 20 || [llength $names] == 0} {
-            error "b0: the resized cells could not be legalized within 1 um an axis: $message"
-        }
-        foreach {line name} $names {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [eco_kind $inst] ne "resized"} {
-                error "b0: $name could not be legalized and was not resized"
-            }
-            lassign [dict get $::eco_before $name] master x y orient
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            $inst setLocation $x $y
-            $inst setOrient $orient
-            incr restored
-        }
-    }
-    return $restored
-}
 remove_fillers
 set restored [legalize_resized]
 clock_emit $report "b0: resized cells legalized, $restored of them back at their old size for want of room"
@@ -316,20 +270,6 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -match
 set hold_repair [expr {[llength [$block getInsts]] - $before}]
 clock_emit $report "b0: $hold_repair cells added by repair_timing -hold, [dict size [hold_misses 0]] hold misses left"
 
-# Put the cells that repair moved back at their A0 place
-# The resizer may move a buffer of A0 that it rebuffers, with its size kept. On run a0-route-4 the 2 um check then
-# stopped on wire49985, 2.16 um from its A0 place. Back at its place, with its size kept, such a cell is unchanged, and
-# its routed wires meet its pins again; only its net's estimate moves back by the same distance.
-set returned 0
-foreach inst [$block getInsts] {
-    if {[eco_kind $inst] ne "moved"} continue
-    lassign [dict get $::eco_before [$inst getName]] master x y orient
-    $inst setLocation $x $y
-    $inst setOrient $orient
-    incr returned
-}
-clock_emit $report "b0: $returned cells that repair moved put back at their A0 place"
-
 # Report the repair on A0's wires and the new nets' estimates
 set kinds [dict create added 0 resized 0]
 foreach inst [$block getInsts] {
@@ -340,18 +280,8 @@ slack_report $report "after repair"
 hold_report $report "after repair"
 repair_count $report
 
-# Place the added cells first, then the resized ones within 1 um an axis
-# The resizer puts a buffer where its wires suggest, which can be far from a free site, while the 2 um bound holds
-# for the cells that were there before. Repair may have resized a few more cells after the pass above.
-lassign [legalize {unchanged moved resized} {}] failed message
-if {$failed} {
-    error "b0: the added cells could not be placed: $message"
-}
-set restored [legalize_resized]
-clock_emit $report "b0: cells resized by repair legalized, $restored of them back at their old size for want of room"
-
-# Legalize new and resized cells within 2 um
-eco_legalize $report
+# Place the added cells, the resized ones within 1 um an axis, and check every move against 2 um
+eco_place $report
 
 # Stop before the route when asked
 # The database then keeps A0's wires on unchanged nets and none on the new ones.

@@ -36,9 +36,13 @@ slew_report $report "before the ECO"
 
 eco_snapshot
 
-# Upsize clock buffers whose loads see slow edges
-# The tree builder sized its buffers on estimated wires. A driver whose farthest load sees over 90 ps at SS gets the
-# largest buffer, because the limit is 100 ps. The property is in the SDC's unit (ps).
+# Repair the clock nets over 75 ps on the extracted wires
+# The tree was sized on placement estimates, and global routing made some of its nets long: on run a0-route-4 seven
+# nets drove pins at 91 to 123 ps at SS, of 150 to 280 um of wire on M5 to M7, or of 77 um on M2 and M3. The slow
+# loads of such a net are grouped, each group within 40 um. A group whose centre lies 10 um or more from the driver
+# gets a buffer halfway to it, which drives that group alone, so that each half carries half the wire; the changed
+# net is routed again from the global route, which keeps clock nets on M5 and above. A group nearer than that gets
+# the largest driver. The property is in the SDC's unit (ps).
 proc pin_slew {pin} {
     set worst 0.0
     foreach property {slew_max_rise slew_max_fall} {
@@ -50,31 +54,119 @@ proc pin_slew {pin} {
     }
     return $worst
 }
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set clock_limit 75.0
+set slow_load 70.0
+set dbu [$block getDbUnitsPerMicron]
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set clock_upsized 0
+set clock_buffers 0
+set slow_nets {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![string match BUFx* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "BUFx24_ASAP7_75t_SL"} continue
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
     set worst 0.0
+    set slow {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set slew [pin_slew [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        set slew [pin_slew [iterm_pin $iterm]]
         set worst [expr {max($worst, $slew)}]
+        if {$slew > $slow_load} {
+            lappend slow $iterm
+        }
     }
-    if {$worst > 90.0} {
-        replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_SL
-        clock_emit $report [format "eco: %s upsized to BUFx24, its loads saw %.1f ps" [$inst getName] $worst]
+    if {$worst > $clock_limit} {
+        lappend slow_nets [list $net $worst $slow]
     }
 }
+foreach item $slow_nets {
+    lassign $item net worst slow
+    set driver [[$net getFirstOutput] getInst]
+    lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
+    set upsize 0
+    set groups {}
+    while {[llength $slow]} {
+        set seed ""
+        set best -1
+        foreach iterm $slow {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+            if {$distance > $best} {
+                set best $distance
+                set seed $iterm
+            }
+        }
+        lassign [$seed getAvgXY] found seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $slow {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 40 * $dbu} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        lappend groups $group
+        set slow $rest
+    }
+    foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set to_x [expr {$sum_x / [llength $group]}]
+        set to_y [expr {$sum_y / [llength $group]}]
+        set distance [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+        if {$distance < 10.0} {
+            set upsize 1
+            continue
+        }
+        set name "clkeco_$clock_buffers"
+        set buffer [odb::dbInst_create $block $clock_master $name]
+        $buffer setSourceType TIMING
+        $buffer setLocation [expr {int(($from_x + $to_x) / 2)}] [expr {int(($from_y + $to_y) / 2)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "clknet_eco_$clock_buffers"]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr clock_buffers
+        clock_emit $report [format "eco: %s at %.1f ps, %d slow loads %.1f um away behind %s" [$net getName] $worst \
+            [llength $group] $distance $name]
+    }
+    if {$upsize && [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_SL" && [string match BUFx* [[$driver getMaster] getName]]} {
+        replace_cell [get_cells [$driver getName]] BUFx24_ASAP7_75t_SL
+        incr clock_upsized
+        clock_emit $report [format "eco: %s at %.1f ps, %s upsized to BUFx24" [$net getName] $worst [$driver getName]]
+    }
+}
+clock_emit $report "eco: [llength $slow_nets] clock nets over $clock_limit ps, $clock_buffers buffers added, $clock_upsized drivers upsized"
+
+# Time the edited clock nets on estimates, and every other net on the extraction
+# The resizer works only on parasitics that are current. The new and split nets keep the estimate, and every net
+# whose pins did not change keeps the extracted figures.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+slew_report $report "after the clock repair"
 
 # Repair slew and hold on the extracted wires
 # The slew margin keeps data pins a few ps clear of the 100 ps limit at SS.
 repair_design -slew_margin 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
 
 # Place and route the changes
-eco_legalize $report
+eco_place $report
 eco_route $report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

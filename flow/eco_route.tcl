@@ -60,6 +60,78 @@ proc eco_kind {inst} {
     return unchanged
 }
 
+# Legalize with the cells of the given kinds locked, and return the placer's lines
+proc legalize {keep displacement} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [eco_kind $inst] in $keep} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_placement {*}$displacement} message]
+    set log [utl::teeStringEnd]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return [list $failed $message $log]
+}
+
+# Legalize the resized cells within 1 um in x and in y
+# The placer bounds each axis, and the 2 um limit holds for the sum of both moves. A cell that finds no room goes
+# back to its old size and place. Each try restores at least one cell; in the B0 ECO on run a0-route-4 the placer
+# named two cells, then a third beside them, so up to 20 tries are allowed.
+proc legalize_resized {} {
+    set block [ord::get_db_block]
+    set restored 0
+    for {set attempt 1} {1} {incr attempt} {
+        lassign [legalize {unchanged moved} {-max_displacement {1 1}}] failed message log
+        if {!$failed} break
+        set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $log]
+        if {$attempt >= 20 || [llength $names] == 0} {
+            error "eco: the resized cells could not be legalized within 1 um an axis: $message"
+        }
+        foreach {line name} $names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [eco_kind $inst] ne "resized"} {
+                error "eco: $name could not be legalized and was not resized"
+            }
+            lassign [dict get $::eco_before $name] master x y orient
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setLocation $x $y
+            $inst setOrient $orient
+            incr restored
+        }
+    }
+    return $restored
+}
+# Place the edits: cells that repair moved go back, added cells go to free sites, resized cells stay within 1 um
+# The resizer may move a cell of the routed block that it rebuffers, with its size kept. In the B0 ECO on run
+# a0-route-4 the 2 um check then stopped on wire49985, 2.16 um from its place. Back at its place, such a cell is
+# unchanged, and its routed wires meet its pins again. The resizer puts a buffer where its wires suggest, which can be
+# on a macro or far from a free site, so added cells are placed first with every other cell locked.
+proc eco_place {channel} {
+    set block [ord::get_db_block]
+    set returned 0
+    foreach inst [$block getInsts] {
+        if {[eco_kind $inst] ne "moved"} continue
+        lassign [dict get $::eco_before [$inst getName]] master x y orient
+        $inst setLocation $x $y
+        $inst setOrient $orient
+        incr returned
+    }
+    clock_emit $channel "eco: $returned cells that repair moved put back at their place"
+    remove_fillers
+    lassign [legalize {unchanged moved resized} {}] failed message
+    if {$failed} {
+        error "eco: the added cells could not be placed: $message"
+    }
+    set restored [legalize_resized]
+    clock_emit $channel "eco: resized cells legalized, $restored of them back at their old size for want of room"
+    eco_legalize $channel
+}
+
 # Legalize new and resized cells around the locked ones
 # Every unchanged cell is LOCKED while the placer runs, so that its routed wires still meet its pins. The placer
 # may then move only new and resized cells, by at most 2 um in x and in y.
