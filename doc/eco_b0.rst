@@ -306,3 +306,54 @@ faster drivers took the hold misses from 317 to 702, flops could not be
 resized where their rows had no room, and ``repair_design`` put 1.6 buffers
 on each net it repaired. The detailed route, the final views and the
 sign-off of B0 were not run.
+
+Repair on run a0-route-4
+------------------------
+
+``make b0-repair`` (4 threads) on run a0-route-4's final database, with the
+files of commit 8990fb8, is run b0-preroute-2. The three runs of ``make b0``
+before it had stopped in legalization: ``repair_design`` had moved an A0
+buffer, ``wire49985``, that it rebuffered, and the 2 um check stopped on it
+at 2.16 um. Cells that the repair moves without a new size now go back to
+their A0 place before any legalization (``eco_place`` in
+``flow/eco_route.tcl``, which the A0 post-route ECO uses as well). The
+report of b0-preroute-2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Resize for transition
+     - 664 cells, 509 of them by a Vt swap alone; 14 put back at their old
+       size for want of room within 1 um
+   * - Hold cells at shared drivers
+     - 15 cells for 44 of the 107 misses under 2 ps
+   * - ``repair_design``
+     - 514 buffers; no slow driver left
+   * - ``repair_timing -hold``
+     - 82 cells; no hold miss left on the estimate
+   * - Cells that the repair moved
+     - 2, put back at their A0 place
+   * - Legalization
+     - 611 cells added and 671 resized (one more put back at its old
+       size); none of the 67,850 unchanged cells moved; 73 resized cells
+       moved, largest move 1.458 um (``wire54409``)
+
+On the repair's own estimate, hold at FF ended at +2.0 ps. Setup at SS
+showed one endpoint at -27.7 ps. It is the path from ``scan_mode`` that only
+the flow's constraints time (``scan_mode`` is held by case analysis in both
+sign-off modes); a report of the legalized block showed it to
+``slice[3].u_slice.slot_select[19]`` at -48.2 ps with the flow's constraints,
+and every other path met. The route, the final views and the sign-off of B0
+were not run in this session: A0's post-route ECO held the machine's one
+detailed-route slot.
+
+The B0 estimate of ``make checks`` on run a0-route-4 (commit 4fafbcb) now
+completes: 63 hold endpoints with B0's constraints (all at FF), 708 data
+nets over 75 ps (617 fixed by resizing, 467 of them by a Vt swap alone) and
+133 instances to add, 0.19% of 68,539. The ECO added 611, 4.6 times the
+estimate; most of the difference is the 514 buffers of ``repair_design``
+against 91 in the estimate. Why it buffered so many more nets was not
+analysed in this session.
+
