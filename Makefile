@@ -74,29 +74,38 @@ cts-trial: $(STAGES)/3_place.odb
 route: $(STAGES)/3_place.odb
 	$(ORFS) route DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 
-# Repair hold and slew on the extracted wires after routing, into 5_4_eco.odb
-# The wires are extracted in a session of their own, because extraction rewrites every routed wire. The stage's
-# detailed route has not yet reached zero markers, so the finish stage still reads the router's database.
+# Repair the clock nets, hold and slew on the extracted wires after routing, into 5_4_eco.odb
+# The wires are extracted in a session of their own, because extraction rewrites every routed wire. The list of nets
+# whose pins had no access point is kept only within one build of the stage.
 eco: $(STAGES)/3_place.odb
 	$(ORFS) route DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access 3 \
+	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access
+	ECO_RETRY_LOG=$(LOGS)/5_4_eco.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access 3 \
 		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Show that the ECO retry runs again only while the router names new nets, and at most the given number of times
 eco-retry-selftest:
-	@echo "selftest: a route that names a new net each time must stop after three tries, and a plain failure at once"
-	@mkdir -p $(WORK_HOME)/selftest && rm -f $(WORK_HOME)/selftest/retry.list
-	@if sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 sh -c 'echo net >> $(WORK_HOME)/selftest/retry.list; false'; \
+	@echo "selftest: a route that names a new net each time must stop after three tries, keeping each try's log, and a plain failure at once"
+	@mkdir -p $(WORK_HOME)/selftest && rm -f $(WORK_HOME)/selftest/retry.list $(WORK_HOME)/selftest/retry.log*
+	@if ECO_RETRY_LOG=$(WORK_HOME)/selftest/retry.log sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 \
+		sh -c 'echo net >> $(WORK_HOME)/selftest/retry.list; wc -l < $(WORK_HOME)/selftest/retry.list > $(WORK_HOME)/selftest/retry.log; false'; \
 	then echo "selftest: FAIL (the failing route passed)"; exit 1; fi
 	@test "$$(wc -l < $(WORK_HOME)/selftest/retry.list)" -eq 3 || { echo "selftest: FAIL (not three tries)"; exit 1; }
+	@for n in 1 2 3; do test "$$(cat $(WORK_HOME)/selftest/retry.log.attempt$$n 2>/dev/null)" = "$$n" || \
+		{ echo "selftest: FAIL (no log of try $$n)"; exit 1; }; done
 	@if sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 false; \
 	then echo "selftest: FAIL (the plain failure passed)"; exit 1; fi
 	@sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 true || { echo "selftest: FAIL (a route that passed failed)"; exit 1; }
-	@echo "selftest: PASS (three tries, then failed; a plain failure failed at once; a pass passed)"
+	@echo "selftest: PASS (three tries, each log kept, then failed; a plain failure failed at once; a pass passed)"
 
+# The ECO's database takes the place of the density fill, which ASAP7 does not use, and the finish reads it
 final: $(STAGES)/3_place.odb
-	$(ORFS) finish DONT_USE_CELLS='$(REPAIR_DONT_USE)'
+	$(MAKE) --no-print-directory eco
+	cp $(STAGES)/5_4_eco.odb $(STAGES)/6_1_fill.odb
+	cp $(STAGES)/5_4_eco.sdc $(STAGES)/6_1_fill.sdc
+	cp $(STAGES)/5_4_eco.sdc $(STAGES)/6_final.sdc
+	$(ORFS) do-6_report do-gds DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 	$(MAKE) --no-print-directory flow-report
 
 flow-report:

@@ -32,7 +32,7 @@ $(B0_A0)/6_final.odb: $(wildcard $(STAGES)/6_final.odb)
 # Repair and legalize on A0's extracted wires, then route the changed nets
 $(B0_STAGES)/6_1_fill.odb: $(B0_A0)/6_final.odb flow/b0_eco.tcl flow/eco_route.tcl \
 		$(wildcard constraints/*.sdc constraints/b0/*.sdc)
-	sh scripts/eco_retry.sh $(B0_REPORTS)/b0_route_drc.rpt.no_access 3 \
+	ECO_RETRY_LOG=$(B0_HOME)/logs/asap7/irwell_opc/base/b0_eco.log sh scripts/eco_retry.sh $(B0_REPORTS)/b0_route_drc.rpt.no_access 3 \
 		$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco $(B0_SETTINGS) \
 		B0_REPORT=$(B0_REPORTS)/b0_eco.txt
 

@@ -3,7 +3,8 @@
 # Usage: eco_retry.sh LIST TRIES COMMAND...
 # The ECO stage writes the nets of such pins (DRT-1231) to LIST and stops, and its next run tears those nets up
 # before it routes. This runs COMMAND up to TRIES times, and again only when LIST grew, so any other failure, or a
-# stop that names no new net, fails at once.
+# stop that names no new net, fails at once. With ECO_RETRY_LOG set to the stage's log, a copy of it is kept after each
+# failed attempt as LOG.attemptN, because the next attempt writes the log anew.
 list=$1
 tries=$2
 shift 2
@@ -15,6 +16,9 @@ while :; do
     before=$(cat "$list" 2>/dev/null | wc -l)
     "$@" && exit 0
     after=$(cat "$list" 2>/dev/null | wc -l)
+    if [ -n "${ECO_RETRY_LOG:-}" ] && [ -f "$ECO_RETRY_LOG" ]; then
+        cp "$ECO_RETRY_LOG" "$ECO_RETRY_LOG.attempt$attempt"
+    fi
     if [ "$after" -le "$before" ]; then
         echo "eco_retry: attempt $attempt failed without naming a new net in $list" >&2
         exit 1
