@@ -99,13 +99,10 @@ eco-retry-selftest:
 	@sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 true || { echo "selftest: FAIL (a route that passed failed)"; exit 1; }
 	@echo "selftest: PASS (three tries, each log kept, then failed; a plain failure failed at once; a pass passed)"
 
-# The ECO's database takes the place of the density fill, which ASAP7 does not use, and the finish reads it
+# The finish reads the router's database. The post-route ECO (make eco) is not part of it while its detailed route
+# still stops on pins without access point (run a0-eco-3), so that make final and make signoff still end in a GDS.
 final: $(STAGES)/3_place.odb
-	$(MAKE) --no-print-directory eco
-	cp $(STAGES)/5_4_eco.odb $(STAGES)/6_1_fill.odb
-	cp $(STAGES)/5_4_eco.sdc $(STAGES)/6_1_fill.sdc
-	cp $(STAGES)/5_4_eco.sdc $(STAGES)/6_final.sdc
-	$(ORFS) do-6_report do-gds DONT_USE_CELLS='$(REPAIR_DONT_USE)'
+	$(ORFS) finish DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 	$(MAKE) --no-print-directory flow-report
 
 flow-report:

@@ -167,6 +167,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -ver
 
 # Place and route the changes
 eco_place $report
+
+# Stop before the route when asked, keeping the placed edits for a look at the cells around them
+if {[info exists ::env(IRWELL_ECO_STOP)] && $::env(IRWELL_ECO_STOP) eq "route"} {
+    write_db $::env(IRWELL_ECO_PLACED)
+    clock_emit $report "eco: stopped before the route, placed database $::env(IRWELL_ECO_PLACED)"
+    close $report
+    exit
+}
 eco_route $report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -76,7 +76,7 @@ Figures below name their run and the commit whose files it used.
 | DRC | clean | no marker beyond the rules that stock blocks break (65,753 stock markers not judged) | a0-route-4 sign-off | met |
 | Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-route-4 own check | met |
 | Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-route-4 own check | met |
-| B0 ECO allowance | at most 4% of A0's instances | 0.68% estimated on run a0-route-2 (422 instances) | a0-route-2 own check, 5a164c7 | met as an estimate |
+| B0 ECO allowance | at most 4% of A0's instances | 0.19% estimated (133 instances of 68,539); the ECO's repair added 611 (0.89%) before its route | a0-route-4 own check, 4fafbcb; run b0-preroute-2, 8990fb8 | met as an estimate |
 
 Sign-off's `electrical` check holds clock pins to 100 ps, as its report
 shows (`limit 0.100000` on `clkbuf_*` pins), not to the SDC's
@@ -108,14 +108,19 @@ wires, one corner a session (commit 5a164c7), the estimate was 422
 instances, 0.68% of A0's 62,501 (cells and macros; taps, fill and decaps
 left out).
 
-On run a0-route-4's database, `make b0` (commit 55e4f06's scripts)
-resized 672 cells and added 611 instances (15 shared hold cells, 514
-transition buffers, 82 hold cells), with no hold miss and no slow driver
-left on its estimate, then stopped in legalization: an A0 cell that the
-repair had moved would have ended 2.16 um from its A0 place, over the
-2 um bound. **B0 has not been routed, finished or signed off**, and its
-hand-off views are not built. A0's frozen tree has clock pins at 122.9 ps,
-so B0's 75 ps clock-net target cannot be met until A0's tree meets it.
+On run a0-route-4's database, `make b0` stopped in legalization three
+times: an A0 buffer that `repair_design` had moved would have ended 2.16 um
+from its A0 place. Cells that the repair moves now go back to their A0
+place first, and `make b0-repair` (run b0-preroute-2, commit 8990fb8)
+then legalized: 672 cells resized (664 for transition, 509 of them by
+a Vt swap alone) and 611
+instances added (15 shared hold cells, 514 transition buffers, 82 hold
+cells), none of the 67,850 unchanged cells moved, largest move 1.458 um
+(`doc/eco_b0.rst`, section Repair on run a0-route-4). **B0 has not been
+routed, finished or signed off**, and its hand-off views are not built:
+the machine runs one detailed route at a time, and A0's post-route ECO
+held it. A0's frozen tree still has clock pins at 122.9 ps, so B0's 75 ps
+clock-net target waits on A0's tree.
 
 ## Using it
 
@@ -132,10 +137,10 @@ GNU make. The Murphi models also need Debian's `rumur`.
 | `make ci-place` | runs the flow through global placement with its checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | runs `signoff --early` on the placed database |
-| `make cts route final` | continues the flow to GDS; `final` also writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
+| `make cts route final` | continues the flow to GDS from the router's database; `final` also writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
 | `make cts-trial CTS_TRIAL=NAME CTS_TRIAL_ARGS='...'` | builds a clock tree on the placed database with other tree arguments and reports insertion and skew |
 | `make checks SPEF=...` | the project's own checks on the latest database (scan shift, X after reset, clock tree, SLVT, hold buffers, outline, B0 ECO estimate); give the routed SPEF to time extracted wires |
-| `make eco` | repairs hold and slew on the extracted wires of the routed database, into `5_4_eco.odb` (not yet converging; routes again up to three times while the router stops on pins without access point) |
+| `make eco` | repairs clock nets, hold and slew on the extracted wires of the routed database, into `5_4_eco.odb`; routes again up to three times while the router stops on pins without access point, keeping each attempt's log. Not yet converging (run a0-eco-3), so not part of `make final` |
 | `make b0` | builds the B0 revision from A0's final database under `build/b0/` |
 | `make handoff` | writes and reads back GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF and SDC under `build/handoff/` |
 | `make signoff` | rebuilds everything from a clean build, runs the whole sign-off and then the project's checks |
