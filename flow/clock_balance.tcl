@@ -134,45 +134,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
         }
         # Group the far loads: the farthest load not yet grouped starts a group, which takes every far load within
         # the group span of it. Each group gets its own chain, so that no chain end reaches loads on two sides.
-        set groups {}
-        while {[llength $far]} {
-            set seed ""
-            set best -1
-            foreach iterm $far {
-                lassign [$iterm getAvgXY] found x y
-                set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
-                if {$distance > $best} {
-                    set best $distance
-                    set seed $iterm
-                }
-            }
-            lassign [$seed getAvgXY] found seed_x seed_y
-            set group {}
-            set rest {}
-            foreach iterm $far {
-                lassign [$iterm getAvgXY] found x y
-                if {abs($x - $seed_x) + abs($y - $seed_y) <= $group_span} {
-                    lappend group $iterm
-                } else {
-                    lappend rest $iterm
-                }
-            }
-            lappend groups $group
-            set far $rest
-        }
+        set groups [clock_load_groups $far $from_x $from_y $group_span]
         set moved 0
         set added 0
         set index 0
         foreach group $groups {
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach iterm $group {
-                lassign [$iterm getAvgXY] found x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-            set to_x [expr {$sum_x / [llength $group]}]
-            set to_y [expr {$sum_y / [llength $group]}]
+            lassign [clock_group_centre $group] to_x to_y
             set length [expr {max(1, int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / $spacing)))}]
             set input $net
             for {set step 1} {$step <= $length} {incr step} {

@@ -153,3 +153,49 @@ proc repair_count {channel} {
             [dict get $areas $kind] [expr {100.0 * [dict get $areas $kind] / $total}]]
     }
 }
+
+# Group clock loads by place
+# The farthest load from the driver at (from_x, from_y) not yet grouped starts a group, which takes every load within
+# span of it (Manhattan, database units). Returns the groups as lists of iterms.
+proc clock_load_groups {iterms from_x from_y span} {
+    set groups {}
+    while {[llength $iterms]} {
+        set seed ""
+        set best -1
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+            if {$distance > $best} {
+                set best $distance
+                set seed $iterm
+            }
+        }
+        lassign [$seed getAvgXY] found seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        lappend groups $group
+        set iterms $rest
+    }
+    return $groups
+}
+
+# Give the centre of a group of iterms, in database units
+proc clock_group_centre {group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+

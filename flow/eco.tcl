@@ -85,42 +85,9 @@ foreach item $slow_nets {
     set driver [[$net getFirstOutput] getInst]
     lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
     set upsize 0
-    set groups {}
-    while {[llength $slow]} {
-        set seed ""
-        set best -1
-        foreach iterm $slow {
-            lassign [$iterm getAvgXY] found x y
-            set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
-            if {$distance > $best} {
-                set best $distance
-                set seed $iterm
-            }
-        }
-        lassign [$seed getAvgXY] found seed_x seed_y
-        set group {}
-        set rest {}
-        foreach iterm $slow {
-            lassign [$iterm getAvgXY] found x y
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= 40 * $dbu} {
-                lappend group $iterm
-            } else {
-                lappend rest $iterm
-            }
-        }
-        lappend groups $group
-        set slow $rest
-    }
+    set groups [clock_load_groups $slow $from_x $from_y [expr {40 * $dbu}]]
     foreach group $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set to_x [expr {$sum_x / [llength $group]}]
-        set to_y [expr {$sum_y / [llength $group]}]
+        lassign [clock_group_centre $group] to_x to_y
         set distance [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
         if {$distance < 10.0} {
             set upsize 1
