@@ -119,3 +119,24 @@ one whose files the run used.
      - 0 router violations; sign-off drc: no marker beyond stock rules
      - 10,575
      - `a0_route_4.rst <a0_route_4.rst>`_
+   * - a0-eco-3
+     - 76629ad
+     - post-route ECO on run a0-route-4 (clock nets, slew, hold); three
+       route attempts, each stopped by DRT-1231; no routed database
+     - +34.8 before the ECO (extracted)
+     - 0
+     - -4.4 before the ECO (12 endpoints); +5.1 on the repair's estimate
+     - not run
+     - 809 router markers after two iterations (attempt 3)
+     - not reported
+     - `a0_eco_3.rst <a0_eco_3.rst>`_
+   * - b0-preroute-2
+     - 8990fb8
+     - B0 repair and legalization on run a0-route-4, no route
+     - -27.7 (one flow-only path from ``scan_mode``; estimate)
+     - -27.7
+     - +2.0 (B0 constraints, estimate)
+     - not run
+     - not run
+     - not reported
+     - ``doc/eco_b0.rst``, section Repair on run a0-route-4

@@ -52,6 +52,19 @@ What closed since run a0-route-2:
 - A0 hand-off views (`make handoff`) were rebuilt from run a0-route-4's
   database and read back, 11 of 11 (abstract against block within 1.6 ps).
 
+Run a0-eco-3 (commit 76629ad, record `runs/a0_eco_3.rst`) ran the
+post-route ECO on run a0-route-4's routed database, with a new clock-net
+repair on the extracted wires: 12 buffers on the seven clock nets over
+75 ps, 30 slew buffers and 8 hold cells, placed with no unchanged cell
+moved. Its detailed route stopped in all three attempts on a pin without
+access point (DRT-1231), on scan-enable nets that the ECO had not changed,
+after 807 to 809 markers in its second iteration (about 30 min an
+iteration at 8 threads). No A0 figure comes from it, and `make final` still
+finishes from the router's database. The same run found the cause of the
+port-register skew: the operand registers sit behind each slice's output
+clock gate, which hangs from a leaf of the `clk_shader` tree, and arrive
+about 89 ps after the ungated port registers.
+
 What is open, with its cause, is in `signoff/pending` and under Open items.
 
 Figures below name their run and the commit whose files it used.
@@ -172,19 +185,20 @@ is seen to fail on a bad input, kept in `tests/cases/` for the checks), and ends
 - A0 sign-off (run a0-route-4): 12 hold endpoints at FF (-4.4 ps), 14
   pins over 100 ps at SS (8 clock, 6 data), port-register skew 62.6 ps at
   SS against 50 ps, and two register clock pins at 118.6 ps at TT against
-  60 ps. The clock-net repair judges on the placement estimate, which reads
-  long clock nets low; the global route estimate lists them
-  (`runs/a0_trial_cts_split.rst`). The grouped split of commit 55e4f06 is
-  judged at the tree and global route only. Next: judge clock nets on the
-  global route estimate, and a leaf balance that does not move its target
-  when nets below the clock gates are split.
+  60 ps. The post-route ECO repairs all of these on its estimate (run
+  a0-eco-3), but its route does not converge.
+- Port-register skew: the output clock gates hang from leaves of the
+  `clk_shader` tree; the tree build must hang them about 90 ps earlier or
+  count the gated trees' insertion. Not yet tried.
 - Clock skew 118.6 ps against 80 ps, and clock-net transition 122.9 ps
-  against 75 ps (project's check, extracted).
-- The post-route ECO stage has not converged and is not part of
-  `make final`; it was not run on run a0-route-4.
-- B0: stops in legalization on run a0-route-4 (a moved A0 cell over the
-  2 um bound); not routed, signed off or handed off. The B0 instance
-  estimate of `make checks` stops on an output port among the slow pins.
+  against 75 ps (project's check, extracted), on run a0-route-4.
+- The post-route ECO's detailed route: three attempts each stopped by
+  DRT-1231 on nets that it had not changed, with 286 M1 and about 480 M2
+  spacing markers that the second iteration did not move; their place has
+  not been read. The ECO is therefore not part of `make final`.
+- B0: repair and legalization pass on run a0-route-4 (run b0-preroute-2);
+  not routed, signed off or handed off. It uses the same route as A0's
+  ECO.
 - No release; `make signoff` has not been run as one command.
 - The Murphi arbiter model runs with two collectors, not three, in two
   separate runs, and the round-robin wait bound that it found is not yet a
