@@ -240,11 +240,17 @@ proc eco_tear_up {nets} {
 
 # Run the detailed route and collect its own lines
 # The router's messages are read back for the marker count of each iteration and for pins without access point.
+# IRWELL_ECO_END_ITER ends the route early, so that the marker report of a route that has not converged can be read
+# by place; the stage then stops on the markers left.
 proc eco_detailed_route {drc_report} {
+    set end_iteration 64
+    if {[info exists ::env(IRWELL_ECO_END_ITER)]} {
+        set end_iteration $::env(IRWELL_ECO_END_ITER)
+    }
     utl::teeStringBegin
     set start [clock seconds]
     set failed [catch {
-        detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+        detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $end_iteration -verbose 1
     } message]
     set log [utl::teeStringEnd]
     return [list $failed $message $log [expr {[clock seconds] - $start}]]
