@@ -148,9 +148,12 @@ attempt's log (``ECO_RETRY_LOG``).
      - After iteration 1
      - Stopped by DRT-1231 on
    * - 1
-     - not kept
      - not reached
-     - ``net49448``, in iteration 0, about 19 min into the route
+     - not reached
+     - ``net49448``, in iteration 0, about 19 min into the route; a rerun
+       at 10 threads without the list stopped the same way
+       (``slice[2].u_slice.collector[1].source[2].slot[90]/SE``, after
+       588 markers at 40% of iteration 0)
    * - 2
      - 1,383
      - 807
