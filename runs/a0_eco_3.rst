@@ -206,8 +206,18 @@ Where this leaves the stage
   iteration at 8 threads: the router stops in iteration 2 on pins of nets
   that the ECO did not change. ``make final`` therefore still finishes from
   the router's database (commit 846a70e).
-- Next: read the marker report of iteration 1 by place (a route stopped
-  after iteration 1 writes it), find what the 286 fixed M1 markers touch,
-  and either clear them before the route or give DRT-1231's nets their
-  access by a pin-access pass on the changed region.
+- A fourth route (commit 3e9b71e, ``IRWELL_ECO_END_ITER=2``, the three
+  nets listed beforehand, 8 threads) gave 1,399 markers after iteration 0
+  and 809 after iteration 1, and wrote the iteration 1 report
+  (``5_4_eco_drc.rpt-1.rpt``). It was stopped during iteration 2 for the
+  session's end. The report lists only 34 markers: 13 M2 signal-signal, 6
+  M6 shorts (3 supply to clock, 3 supply to signal), recheck and cut
+  markers on M2 to M4 and V4, spread over the die. None is on M1, so the
+  768 M1 and M2 spacing markers of the router's table are not in the
+  report. Their objects were not found; one reading not yet checked is the
+  supply pins of the 84 added cells, which the stage connects only after
+  the route.
+- Next: count the M1 markers with the added cells' supply pins connected
+  and not connected (iteration 0 alone, on the same placed database), and
+  give DRT-1231's nets their access points before the route.
 

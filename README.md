@@ -194,8 +194,9 @@ is seen to fail on a bad input, kept in `tests/cases/` for the checks), and ends
   against 75 ps (project's check, extracted), on run a0-route-4.
 - The post-route ECO's detailed route: three attempts each stopped by
   DRT-1231 on nets that it had not changed, with 286 M1 and about 480 M2
-  spacing markers that the second iteration did not move; their place has
-  not been read. The ECO is therefore not part of `make final`.
+  spacing markers that the second iteration did not move. The router's
+  marker report of that iteration lists only 34 other markers, so those
+  768 have not been placed. The ECO is therefore not part of `make final`.
 - B0: repair and legalization pass on run a0-route-4 (run b0-preroute-2);
   not routed, signed off or handed off. It uses the same route as A0's
   ECO.
