@@ -36,6 +36,213 @@ slew_report $report "before the ECO"
 
 eco_snapshot
 
+# Hang late groups of port registers earlier in the tree
+# Sign-off holds the registers on port paths within 50 ps of their clock's mean arrival at every corner. The tree
+# builder balances a gate's own subtree only coarsely against the free branches: on run a0-route-4 the operand
+# registers behind slice 0's output gate arrived 70 ps after the other port registers of clk_shader at SS (the gate
+# hangs from a leaf of the clk_shader tree, and three buffer levels follow it), and the ungated slot_select
+# registers of slice 3 57 ps after them. Each port register belongs to a group: the clock gate above it, or else the
+# driver of its clock net. A group whose port registers arrive more than 35 ps after the mean of its clock's port
+# registers, which leaves 15 ps of the window for the spread within groups, gets a BUFx12 of its own. The buffer is
+# fed from the latest net up the group's clock path that brings the group within those 35 ps, and placed halfway
+# between that net's driver and the group's driver, whose clock input it then drives alone. The buffer and the wires
+# on both sides are counted at 30 ps: a trial of this step on run a0-route-4 measured 26 ps for a BUFx12 halfway
+# along 79 um at SS. Each ps earlier than needed costs hold margin on the paths that these registers launch. Groups
+# more than 35 ps early are named and kept, and so is a group whose early net is driven over 120 um away, which a
+# single BUFx12 would not span within the 75 ps clock limit.
+
+# Find the registers on port paths: those that capture from an input or launch to an output, in functional operation
+# Scan ports are left out, since the functional mode holds them constant. Names are the database's.
+proc port_registers {} {
+    set scan [get_ports {scan_en scan_mode scan_in* scan_out*}]
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {$port ni $scan} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {$port ni $scan} {
+            lappend outputs $port
+        }
+    }
+    # The paths of one search are read before the next, which frees them
+    set regs [dict create]
+    foreach search {to from} {
+        if {$search eq "to"} {
+            set paths [find_timing_paths -to $outputs -group_path_count 1000000 -endpoint_path_count 20 \
+                -unique_paths_to_endpoint]
+        } else {
+            set paths [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1]
+        }
+        foreach path $paths {
+            foreach end {startpoint endpoint} {
+                set pin [get_property $path $end]
+                if {[get_property $pin is_port]} continue
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+                    dict set regs [$inst getName] 1
+                }
+            }
+        }
+    }
+    return $regs
+}
+proc gate_registers_below {net} {
+    set out {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|CKINV|INV)} $master]} {
+            # The tree's dummy loads (clkload*) drive nothing
+            set below [[$load findITerm Y] getNet]
+            if {$below ne "NULL"} {
+                lappend out {*}[gate_registers_below $below]
+            }
+        } elseif {[regexp {^(SDFH|DFF)} $master]} {
+            lappend out $load
+        }
+    }
+    return $out
+}
+proc clock_pin_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+        error "eco: no clock arrival at $name"
+    }
+    return $arrival
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc register_clock {name} {
+    set keys [dict keys [clock_arrivals [get_pins $name/CLK] max]]
+    if {[llength $keys] == 0} {
+        error "eco: no clock reaches $name"
+    }
+    return [lindex [split [lindex $keys 0] ,] 0]
+}
+# Report the port registers' arrivals by clock, and return each clock's mean
+proc port_skew_report {channel port_regs label} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    foreach reg $port_regs {
+        dict lappend arrivals [register_clock $reg] [clock_pin_arrival $reg/CLK]
+    }
+    set means [dict create]
+    dict for {clock values} $arrivals {
+        set centre [mean $values]
+        dict set means $clock $centre
+        clock_emit $channel [format "port registers %s, %s: %d at %.1f ps mean, %+.1f to %+.1f ps from it" $label $clock \
+            [llength $values] $centre [expr {[tcl::mathfunc::min {*}$values] - $centre}] \
+            [expr {[tcl::mathfunc::max {*}$values] - $centre}]]
+    }
+    return $means
+}
+set dbu [$block getDbUnitsPerMicron]
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set port_regs [dict keys [port_registers]]
+set port_means [port_skew_report $report $port_regs "before the ECO"]
+
+# Hang the late groups earlier, and return how many buffers this added
+# The buffers are numbered on from first; the means are each clock's mean arrival of its port registers.
+proc port_skew_repair {channel port_regs port_means first} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+    sta::worst_slack_cmd max
+    # Group the port registers
+    set group_of [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        foreach reg [gate_registers_below [[$inst findITerm GCLK] getNet]] {
+            dict set group_of [$reg getName] [$inst getName]
+        }
+    }
+    set groups [dict create]
+    foreach reg $port_regs {
+        if {[dict exists $group_of $reg]} {
+            dict lappend groups [dict get $group_of $reg] $reg
+            continue
+        }
+        set driver [[[[$block findInst $reg] findITerm CLK] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict lappend groups [[$driver getInst] getName] $reg
+        }
+    }
+
+    set port_buffers $first
+    dict for {name regs} $groups {
+        set anchor [$block findInst $name]
+        set arrivals {}
+        foreach reg $regs {
+            lappend arrivals [clock_pin_arrival $reg/CLK]
+        }
+        set clock [register_clock [lindex $regs 0]]
+        set excess [expr {[mean $arrivals] - [dict get $port_means $clock]}]
+        if {$excess < -35.0} {
+            clock_emit $channel [format "eco: %s, %d port registers %.1f ps before the mean, kept" $name [llength $regs] [expr {-$excess}]]
+            continue
+        }
+        if {$excess <= 35.0} continue
+        set clock_pin [$anchor findITerm [expr {[string match ICG* [[$anchor getMaster] getName]] ? "CLK" : "A"}]]
+        if {$clock_pin eq "NULL"} {
+            error "eco: $name ([[$anchor getMaster] getName]) drives late port registers and has no clock input"
+        }
+        set anchor_arrival [clock_pin_arrival "$name/[[$clock_pin getMTerm] getName]"]
+
+        # Walk up the clock path to the latest net that is early enough
+        set wanted [expr {$anchor_arrival - ($excess - 35.0) - 30.0}]
+        set net [$clock_pin getNet]
+        set source ""
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set driver_arrival [clock_pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+            if {$driver_arrival <= $wanted} {
+                set source $net
+                break
+            }
+        }
+        if {$source eq ""} {
+            error "eco: no net early enough above $name (wanted $wanted ps)"
+        }
+        lassign [[$source getFirstOutput] getAvgXY] found from_x from_y
+        lassign [$clock_pin getAvgXY] found to_x to_y
+        set span [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+        if {$span > 120.0} {
+            clock_emit $channel [format "eco: %s, %d port registers %.1f ps after the mean, kept: the early net %s is driven %.1f um away" \
+                $name [llength $regs] $excess [$source getName] $span]
+            continue
+        }
+        set buffer [odb::dbInst_create $block $clock_master "clkport_$port_buffers"]
+        $buffer setSourceType TIMING
+        $buffer setLocation [expr {int(($from_x + $to_x) / 2)}] [expr {int(($from_y + $to_y) / 2)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "clknet_port_$port_buffers"]
+        $output setSigType CLOCK
+        set old_net [[$clock_pin getNet] getName]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        $clock_pin disconnect
+        $clock_pin connect $output
+        clock_emit $channel [format "eco: %s, %d port registers %.1f ps after the mean; clock input at %.1f ps moved from %s to %s (driver %.1f ps) through clkport_%d, %.1f um from the driver" \
+            $name [llength $regs] $excess $anchor_arrival $old_net [$source getName] $driver_arrival \
+            $port_buffers $span]
+        incr port_buffers
+    }
+    return [expr {$port_buffers - $first}]
+}
+set moved [port_skew_repair $report $port_regs $port_means 0]
+clock_emit $report "eco: $moved groups of port registers hung earlier"
+
 # Repair the clock nets over 75 ps on the extracted wires
 # The tree was sized on placement estimates, and global routing made some of its nets long: on run a0-route-4 seven
 # nets drove pins at 91 to 123 ps at SS, of 150 to 280 um of wire on M5 to M7, or of 77 um on M2 and M3. The slow
@@ -59,8 +266,6 @@ proc iterm_pin {iterm} {
 }
 set clock_limit 75.0
 set slow_load 70.0
-set dbu [$block getDbUnitsPerMicron]
-set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set clock_upsized 0
 set clock_buffers 0
 set slow_nets {}
@@ -126,10 +331,48 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 slew_report $report "after the clock repair"
+set port_means [port_skew_report $report $port_regs "after the clock repair (estimate on the new nets)"]
+
+# Hang again the groups that the new means leave late
+# Moving the late groups lowers each clock's mean, so a group just inside the 35 ps can fall outside it.
+set again [port_skew_repair $report $port_regs $port_means $moved]
+clock_emit $report "eco: $again more groups of port registers hung earlier"
+if {$again > 0} {
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    port_skew_report $report $port_regs "after the second pass (estimate on the new nets)"
+}
 
 # Repair slew and hold on the extracted wires
-# The slew margin keeps data pins a few ps clear of the 100 ps limit at SS.
+# The slew margin keeps data pins a few ps clear of the 100 ps limit at SS. On run a0-eco-4 two nets of 38 um
+# between wire buffers (wire50074 to wire50073, wire49922 to wire49921) still drove 107 and 101 ps after the route,
+# so the buffers that drive a data pin over the limit before the repair are upsized to BUFx6f as well. A buffer
+# that finds no room within 1 um goes back to its size when the edits are placed.
+with_output_to_variable text { report_check_types -max_slew -violators }
+set slow_drivers [dict create]
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance for the slew violator $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[regexp {^BUFx[234]} [[$driver getMaster] getName]]} {
+        dict set slow_drivers [$driver getName] 1
+    }
+}
 repair_design -slew_margin 10 -verbose
+foreach name [dict keys $slow_drivers] {
+    if {[$block findInst $name] eq "NULL"} continue
+    replace_cell [get_cells $name] BUFx6f_ASAP7_75t_SL
+    clock_emit $report "eco: $name upsized to BUFx6f for a data pin over 100 ps"
+}
+slew_report $report "after the slew repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
 
 # Place and route the changes
@@ -158,5 +401,6 @@ foreach corner {slow fast} {
 slack_report $report "after the ECO"
 hold_report $report "after the ECO"
 slew_report $report "after the ECO"
+port_skew_report $report $port_regs "after the ECO"
 repair_count $report
 close $report
