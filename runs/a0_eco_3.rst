@@ -210,14 +210,13 @@ Where this leaves the stage
   nets listed beforehand, 8 threads) gave 1,399 markers after iteration 0
   and 809 after iteration 1, and wrote the iteration 1 report
   (``5_4_eco_drc.rpt-1.rpt``). It was stopped during iteration 2 for the
-  session's end. The report lists only 34 markers: 13 M2 signal-signal, 6
-  M6 shorts (3 supply to clock, 3 supply to signal), recheck and cut
-  markers on M2 to M4 and V4, spread over the die. None is on M1, so the
-  768 M1 and M2 spacing markers of the router's table are not in the
-  report. Their objects were not found; one reading not yet checked is the
-  supply pins of the 84 added cells, which the stage connects only after
-  the route.
-- Next: count the M1 markers with the added cells' supply pins connected
-  and not connected (iteration 0 alone, on the same placed database), and
-  give DRT-1231's nets their access points before the route.
+  session's end. Correction (run a0-eco-4): this record first said that
+  the report lists only 34 markers, none on M1. Read again by rule, layer
+  and net, it lists all 809: 768 are M1 and M2 spacing between a supply
+  rail and the pin vias of nets that carry the tree's non-default rule.
+  The supply pins of the added cells were not the cause. Run a0-eco-4
+  takes that rule off before the route, and its route converges.
+- Next, as planned then (superseded by run a0-eco-4): count the M1
+  markers with the added cells' supply pins connected and not connected,
+  and give DRT-1231's nets their access points before the route.
 
