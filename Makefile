@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts cts-trial route eco eco-retry-selftest final signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
+.PHONY: synth floorplan place cts cts-trial route eco eco-vt eco-retry-selftest final finish signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
 
 # Flow stages
 
@@ -83,6 +83,11 @@ eco: $(STAGES)/3_place.odb
 	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access
 	ECO_RETRY_LOG=$(LOGS)/5_4_eco.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access 3 \
 		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory eco-vt
+
+# Swap to SLVT the drivers of data pins that the ECO's routed wires still drive over their limit, into 5_5_eco_vt.odb
+eco-vt:
+	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 
 # Show that the ECO retry runs again only while the router names new nets, and at most the given number of times
 eco-retry-selftest:
@@ -99,10 +104,20 @@ eco-retry-selftest:
 	@sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 true || { echo "selftest: FAIL (a route that passed failed)"; exit 1; }
 	@echo "selftest: PASS (three tries, each log kept, then failed; a plain failure failed at once; a pass passed)"
 
-# The finish reads the router's database. The post-route ECO (make eco) is not part of it while its detailed route
-# still stops on pins without access point (run a0-eco-3), so that make final and make signoff still end in a GDS.
+# Finish from the post-route ECO's database, as the flow's finish does from the router's
+# The ECO's database is filled and connected, so it stands in for the flow's fill stage (a copy on this platform),
+# and its SDC for the route's.
 final: $(STAGES)/3_place.odb
-	$(ORFS) finish DONT_USE_CELLS='$(REPAIR_DONT_USE)'
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory finish
+
+finish:
+	test -f $(STAGES)/5_5_eco_vt.odb -a -f $(STAGES)/5_5_eco_vt.sdc
+	cp $(STAGES)/5_5_eco_vt.odb $(STAGES)/6_1_fill.odb
+	cp $(STAGES)/5_5_eco_vt.sdc $(STAGES)/6_1_fill.sdc
+	cp $(STAGES)/5_5_eco_vt.sdc $(STAGES)/6_final.sdc
+	$(ORFS) do-6_report DONT_USE_CELLS='$(REPAIR_DONT_USE)'
+	$(ORFS) do-gds DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 	$(MAKE) --no-print-directory flow-report
 
 flow-report:
@@ -122,14 +137,20 @@ flow-report-selftest:
 		echo "selftest: FAIL (the cut-off log passed)"; exit 1; \
 	else echo "selftest: PASS (the cut-off log failed)"; fi
 
-# Rebuild everything from the checkout, then run the whole sign-off
+# Rebuild A0 and B0 from the checkout, then run the whole sign-off on both and the project's own checks
+# B0 is built on A0's final database whatever A0's verdict, as a B0 built on an unsigned A0 is still B0's figure.
 signoff:
 	$(MAKE) --no-print-directory clean-flow
+	rm -rf $(B0_HOME)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory final
 	status=0; \
 	signoff run signoff/irwell_opc.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory checks SPEF=$(STAGES)/6_final.spef CHECKS_BASE=$(STAGES) || status=1; \
+	if $(MAKE) --no-print-directory b0; then \
+		signoff run signoff/irwell_opc_b0.toml -j $(NUM_CORES) || status=1; \
+		$(MAKE) --no-print-directory b0-checks || status=1; \
+	else status=1; fi; \
 	exit $$status
 
 # Placement gate for CI: stops at global placement and fails on any check

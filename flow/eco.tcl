@@ -42,14 +42,17 @@ eco_snapshot
 # registers behind slice 0's output gate arrived 70 ps after the other port registers of clk_shader at SS (the gate
 # hangs from a leaf of the clk_shader tree, and three buffer levels follow it), and the ungated slot_select
 # registers of slice 3 57 ps after them. Each port register belongs to a group: the clock gate above it, or else the
-# driver of its clock net. A group whose port registers arrive more than 35 ps after the mean of its clock's port
-# registers, which leaves 15 ps of the window for the spread within groups, gets a BUFx12 of its own. The buffer is
-# fed from the latest net up the group's clock path that brings the group within those 35 ps, and placed halfway
+# driver of its clock net. A group whose port registers arrive more than 20 ps after the mean of its clock's port
+# registers gets a BUFx12 of its own. The buffer is fed from the latest net up the group's clock path that brings
+# the group within those 20 ps, and placed halfway
 # between that net's driver and the group's driver, whose clock input it then drives alone. The buffer and the wires
 # on both sides are counted at 30 ps: a trial of this step on run a0-route-4 measured 26 ps for a BUFx12 halfway
 # along 79 um at SS. Each ps earlier than needed costs hold margin on the paths that these registers launch. Groups
 # more than 35 ps early are named and kept, and so is a group whose early net is driven over 120 um away, which a
-# single BUFx12 would not span within the 75 ps clock limit.
+# single BUFx12 would not span within the 75 ps clock limit. The 20 ps leave 30 ps of the window for the spread
+# within groups and for sign-off's wider reading: with 35 ps (run a0-eco-5) the stage's extracted figures ran from
+# -44.2 to +41.0 ps about the mean at SS, and sign-off's from -40.2 to +52.6 ps, on slice 0's write_data registers,
+# a group that the stage had read under 35 ps and kept.
 
 # Find the registers on port paths: those that capture from an input or launch to an output, in functional operation
 # Scan ports are left out, since the functional mode holds them constant. Names are the database's.
@@ -186,7 +189,7 @@ proc port_skew_repair {channel port_regs port_means first} {
             clock_emit $channel [format "eco: %s, %d port registers %.1f ps before the mean, kept" $name [llength $regs] [expr {-$excess}]]
             continue
         }
-        if {$excess <= 35.0} continue
+        if {$excess <= 20.0} continue
         set clock_pin [$anchor findITerm [expr {[string match ICG* [[$anchor getMaster] getName]] ? "CLK" : "A"}]]
         if {$clock_pin eq "NULL"} {
             error "eco: $name ([[$anchor getMaster] getName]) drives late port registers and has no clock input"
@@ -194,7 +197,7 @@ proc port_skew_repair {channel port_regs port_means first} {
         set anchor_arrival [clock_pin_arrival "$name/[[$clock_pin getMTerm] getName]"]
 
         # Walk up the clock path to the latest net that is early enough
-        set wanted [expr {$anchor_arrival - ($excess - 35.0) - 30.0}]
+        set wanted [expr {$anchor_arrival - ($excess - 20.0) - 30.0}]
         set net [$clock_pin getNet]
         set source ""
         while {1} {

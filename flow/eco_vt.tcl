@@ -1,0 +1,104 @@
+# Irwell-OPC post-route Vt swap
+# A data pin that the ECO's routed wires still drive over its limit gets a driver of the same size in SLVT. The
+# two flavours of a cell share their layout apart from the threshold implant, so the wires stay as routed and only
+# the timing changes. On run a0-eco-5, wire50073/A stayed at 102.9 ps at SS: the upsizing of its driver before the
+# route found no room within 1 um and was undone.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+source [file join [file dirname [info script]] clock_report.tcl]
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(IRWELL_SDC)
+set_propagated_clock [all_clocks]
+set spef $::env(OBJECTS_DIR)/5_4_eco.spef
+if {![file exists $spef]} {
+    error "eco_vt: $spef is missing"
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+set report [open $::env(REPORTS_DIR)/5_5_eco_vt.txt w]
+
+proc slew_violators {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    return [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
+}
+
+# Check that two masters share their layout: size, and every pin's shapes
+proc same_layout {from to} {
+    if {[$from getWidth] != [$to getWidth] || [$from getHeight] != [$to getHeight]} {
+        return 0
+    }
+    foreach mterm [$from getMTerms] {
+        set other [$to findMTerm [$mterm getName]]
+        if {$other eq "NULL"} {
+            return 0
+        }
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set others {}
+        foreach mpin [$other getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend others [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[lsort $boxes] ne [lsort $others]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set before [slew_violators]
+clock_emit $report "eco_vt: [expr {[llength $before] / 2}] pins over their limit on the ECO's routed wires"
+set swapped 0
+set drivers [dict create]
+foreach {line pin} $before {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco_vt: no instance for the slew violator $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        error "eco_vt: no driver for the slew violator $pin"
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        clock_emit $report "eco_vt: $pin is on clock net [$net getName], left to the tree"
+        continue
+    }
+    dict set drivers [[[$net getFirstOutput] getInst] getName] $pin
+}
+dict for {name pin} $drivers {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} faster]} {
+        clock_emit $report "eco_vt: $name ([$master getName]) drives $pin and is SLVT already, kept"
+        continue
+    }
+    set twin [[ord::get_db] findMaster $faster]
+    if {$twin eq "NULL" || ![same_layout $master $twin]} {
+        error "eco_vt: $faster is missing or differs in layout from [$master getName]"
+    }
+    replace_cell [get_cells $name] $faster
+    clock_emit $report "eco_vt: $name [$master getName] to $faster for $pin"
+    incr swapped
+}
+clock_emit $report "eco_vt: $swapped drivers swapped to SLVT"
+
+slack_report $report "after the Vt swap"
+hold_report $report "after the Vt swap"
+set after [slew_violators]
+clock_emit $report "eco_vt: [expr {[llength $after] / 2}] pins over their limit after the Vt swap"
+foreach {line pin} $after {
+    clock_emit $report "eco_vt: $line"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
+close $report
