@@ -36,23 +36,20 @@ slew_report $report "before the ECO"
 
 eco_snapshot
 
-# Hang late groups of port registers earlier in the tree
+# Bring the groups of port registers to their clock's mean arrival
 # Sign-off holds the registers on port paths within 50 ps of their clock's mean arrival at every corner. The tree
 # builder balances a gate's own subtree only coarsely against the free branches: on run a0-route-4 the operand
-# registers behind slice 0's output gate arrived 70 ps after the other port registers of clk_shader at SS (the gate
-# hangs from a leaf of the clk_shader tree, and three buffer levels follow it), and the ungated slot_select
-# registers of slice 3 57 ps after them. Each port register belongs to a group: the clock gate above it, or else the
-# driver of its clock net. A group whose port registers arrive more than 20 ps after the mean of its clock's port
-# registers gets a BUFx12 of its own. The buffer is fed from the latest net up the group's clock path that brings
-# the group within those 20 ps, and placed halfway
-# between that net's driver and the group's driver, whose clock input it then drives alone. The buffer and the wires
-# on both sides are counted at 30 ps: a trial of this step on run a0-route-4 measured 26 ps for a BUFx12 halfway
-# along 79 um at SS. Each ps earlier than needed costs hold margin on the paths that these registers launch. Groups
-# more than 35 ps early are named and kept, and so is a group whose early net is driven over 120 um away, which a
-# single BUFx12 would not span within the 75 ps clock limit. The 20 ps leave 30 ps of the window for the spread
-# within groups and for sign-off's wider reading: with 35 ps (run a0-eco-5) the stage's extracted figures ran from
-# -44.2 to +41.0 ps about the mean at SS, and sign-off's from -40.2 to +52.6 ps, on slice 0's write_data registers,
-# a group that the stage had read under 35 ps and kept.
+# registers behind slice 0's output gate arrived 60 ps after the mean of the port registers of clk_shader at SS (the
+# gate hangs from a leaf of the clk_shader tree, and three buffer levels follow it), and slice 1's 47 ps before it.
+# Each port register belongs to a group: the clock gate above it, or else the driver of its clock net. A group more
+# than 30 ps after the mean is hung from a net up its clock path through a chain of BUFx12, spread evenly from that
+# net's driver to the group's clock input; the net and the length of the chain are those that bring the group
+# nearest the mean. A group more than 30 ps before the mean gets a chain on its own net. The first buffer and the
+# wires are counted at 30 ps and each further buffer at 25 ps: a trial of this step on run a0-route-4 measured 26 ps
+# for a BUFx12 halfway along 79 um at SS. Nets over the 75 ps clock limit are not used, and no hop of a chain is
+# longer than 60 um. On run a0-eco-5 this step hung slice 0's write-back gate from clknet_split_2_2 (102.9 ps at
+# its loads, split later by the clock repair): the stage's estimate put those registers 10 ps after the mean and
+# sign-off 47 ps, with one of them 51.0 ps after, the only port register over the window.
 
 # Find the registers on port paths: those that capture from an input or launch to an output, in functional operation
 # Scan ports are left out, since the functional mode holds them constant. Names are the database's.
@@ -109,6 +106,48 @@ proc gate_registers_below {net} {
         }
     }
     return $out
+}
+proc pin_slew {pin} {
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {![string is double -strict $slew]} {
+            error "eco: no $property at [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+# Read a net's worst slew at its loads
+proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set worst [expr {max($worst, [pin_slew [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]])}]
+    }
+    return $worst
+}
+# Put a chain of BUFx12 between a clock net and a clock input, spread evenly from the net's driver to the input
+proc clock_chain {source clock_pin count first} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+    lassign [[$source getFirstOutput] getAvgXY] found from_x from_y
+    lassign [$clock_pin getAvgXY] found to_x to_y
+    $clock_pin disconnect
+    set net $source
+    for {set k 1} {$k <= $count} {incr k} {
+        set index [expr {$first + $k - 1}]
+        set buffer [odb::dbInst_create $block $master "clkport_$index"]
+        $buffer setSourceType TIMING
+        $buffer setLocation [expr {int($from_x + ($to_x - $from_x) * $k / ($count + 1.0))}] \
+            [expr {int($from_y + ($to_y - $from_y) * $k / ($count + 1.0))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "clknet_port_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $clock_pin connect $net
 }
 proc clock_pin_arrival {name} {
     set arrival [get_property [get_pins $name] arrival_max_rise]
@@ -185,22 +224,30 @@ proc port_skew_repair {channel port_regs port_means first} {
         }
         set clock [register_clock [lindex $regs 0]]
         set excess [expr {[mean $arrivals] - [dict get $port_means $clock]}]
-        if {$excess < -35.0} {
-            clock_emit $channel [format "eco: %s, %d port registers %.1f ps before the mean, kept" $name [llength $regs] [expr {-$excess}]]
-            continue
-        }
-        if {$excess <= 20.0} continue
+        if {abs($excess) <= 30.0} continue
         set clock_pin [$anchor findITerm [expr {[string match ICG* [[$anchor getMaster] getName]] ? "CLK" : "A"}]]
         if {$clock_pin eq "NULL"} {
-            error "eco: $name ([[$anchor getMaster] getName]) drives late port registers and has no clock input"
+            error "eco: $name ([[$anchor getMaster] getName]) drives port registers and has no clock input"
         }
         set anchor_arrival [clock_pin_arrival "$name/[[$clock_pin getMTerm] getName]"]
+        set old_net [$clock_pin getNet]
 
-        # Walk up the clock path to the latest net that is early enough
-        set wanted [expr {$anchor_arrival - ($excess - 20.0) - 30.0}]
-        set net [$clock_pin getNet]
-        set source ""
-        while {1} {
+        # An early group waits behind a chain on its own net
+        if {$excess < 0} {
+            set count [expr {int(round(-$excess / 25.0))}]
+            clock_chain $old_net $clock_pin $count $port_buffers
+            clock_emit $channel [format "eco: %s, %d port registers %.1f ps before the mean; %d buffers put before its clock input, about %+.1f ps from the mean" \
+                $name [llength $regs] [expr {-$excess}] $count [expr {$excess + 25.0 * $count}]]
+            incr port_buffers $count
+            continue
+        }
+
+        # A late group is hung from a net up its clock path, through as many buffers as bring it nearest the mean
+        # Nets over the 75 ps clock limit are passed over: their far loads arrive well after the driver, and the
+        # clock repair splits them.
+        set net $old_net
+        set best ""
+        for {set level 0} {$level < 5} {incr level} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
             set input [[$driver getInst] findITerm A]
@@ -208,43 +255,35 @@ proc port_skew_repair {channel port_regs port_means first} {
             set net [$input getNet]
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} break
+            if {[net_slew $net] > 75.0} continue
             set driver_arrival [clock_pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-            if {$driver_arrival <= $wanted} {
-                set source $net
-                break
+            set gain [expr {$anchor_arrival - $driver_arrival - 30.0}]
+            if {$gain <= 0} continue
+            set count [expr {max(1, 1 + int(round(($gain - $excess) / 25.0)))}]
+            set left [expr {$excess - $gain + 25.0 * ($count - 1)}]
+            lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
+            lassign [$clock_pin getAvgXY] found to_x to_y
+            set span [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+            if {$span > 60.0 * ($count + 1)} continue
+            if {$best eq "" || abs($left) < abs([lindex $best 1])} {
+                set best [list $net $left $count $driver_arrival $span]
             }
         }
-        if {$source eq ""} {
-            error "eco: no net early enough above $name (wanted $wanted ps)"
-        }
-        lassign [[$source getFirstOutput] getAvgXY] found from_x from_y
-        lassign [$clock_pin getAvgXY] found to_x to_y
-        set span [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
-        if {$span > 120.0} {
-            clock_emit $channel [format "eco: %s, %d port registers %.1f ps after the mean, kept: the early net %s is driven %.1f um away" \
-                $name [llength $regs] $excess [$source getName] $span]
+        if {$best eq "" || abs([lindex $best 1]) > abs($excess) - 10.0} {
+            clock_emit $channel [format "eco: %s, %d port registers %.1f ps after the mean, kept: no net up its clock path brings it nearer" \
+                $name [llength $regs] $excess]
             continue
         }
-        set buffer [odb::dbInst_create $block $clock_master "clkport_$port_buffers"]
-        $buffer setSourceType TIMING
-        $buffer setLocation [expr {int(($from_x + $to_x) / 2)}] [expr {int(($from_y + $to_y) / 2)}]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block "clknet_port_$port_buffers"]
-        $output setSigType CLOCK
-        set old_net [[$clock_pin getNet] getName]
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $output
-        $clock_pin disconnect
-        $clock_pin connect $output
-        clock_emit $channel [format "eco: %s, %d port registers %.1f ps after the mean; clock input at %.1f ps moved from %s to %s (driver %.1f ps) through clkport_%d, %.1f um from the driver" \
-            $name [llength $regs] $excess $anchor_arrival $old_net [$source getName] $driver_arrival \
-            $port_buffers $span]
-        incr port_buffers
+        lassign $best source left count driver_arrival span
+        clock_chain $source $clock_pin $count $port_buffers
+        clock_emit $channel [format "eco: %s, %d port registers %.1f ps after the mean; clock input at %.1f ps moved from %s to %s (driver %.1f ps, %.1f um away) through %d buffers, about %+.1f ps from the mean" \
+            $name [llength $regs] $excess $anchor_arrival [$old_net getName] [$source getName] $driver_arrival $span $count $left]
+        incr port_buffers $count
     }
     return [expr {$port_buffers - $first}]
 }
 set moved [port_skew_repair $report $port_regs $port_means 0]
-clock_emit $report "eco: $moved groups of port registers hung earlier"
+clock_emit $report "eco: $moved buffers put in the clock paths of port registers"
 
 # Repair the clock nets over 75 ps on the extracted wires
 # The tree was sized on placement estimates, and global routing made some of its nets long: on run a0-route-4 seven
@@ -253,17 +292,6 @@ clock_emit $report "eco: $moved groups of port registers hung earlier"
 # gets a buffer halfway to it, which drives that group alone, so that each half carries half the wire; the changed
 # net is routed again from the global route, which keeps clock nets on M5 and above. A group nearer than that gets
 # the largest driver. The property is in the SDC's unit (ps).
-proc pin_slew {pin} {
-    set worst 0.0
-    foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property $pin $property]
-        if {![string is double -strict $slew]} {
-            error "eco: no $property at [get_full_name $pin]"
-        }
-        set worst [expr {max($worst, $slew)}]
-    }
-    return $worst
-}
 proc iterm_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -334,19 +362,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 slew_report $report "after the clock repair"
-set port_means [port_skew_report $report $port_regs "after the clock repair (estimate on the new nets)"]
+port_skew_report $report $port_regs "after the clock repair (estimate on the new nets)"
 
-# Hang again the groups that the new means leave late
-# Moving the late groups lowers each clock's mean, so a group just inside the 35 ps can fall outside it.
-set again [port_skew_repair $report $port_regs $port_means $moved]
-clock_emit $report "eco: $again more groups of port registers hung earlier"
-if {$again > 0} {
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    port_skew_report $report $port_regs "after the second pass (estimate on the new nets)"
-}
 
 # Repair slew and hold on the extracted wires
 # The slew margin keeps data pins a few ps clear of the 100 ps limit at SS. On run a0-eco-4 two nets of 38 um
