@@ -199,3 +199,28 @@ proc clock_group_centre {group} {
     return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
 
+
+# List the pins over their transition limit as database iterms
+# The timer names an instance as written in the netlist, and the database escapes its brackets.
+proc slew_violator_iterms {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set block [ord::get_db_block]
+    set iterms {}
+    foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set slash [string last / $pin]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "no instance for the slew violator $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "no pin for the slew violator $pin"
+        }
+        lappend iterms $iterm
+    }
+    return $iterms
+}

@@ -370,15 +370,8 @@ port_skew_report $report $port_regs "after the clock repair (estimate on the new
 # between wire buffers (wire50074 to wire50073, wire49922 to wire49921) still drove 107 and 101 ps after the route,
 # so the buffers that drive a data pin over the limit before the repair are upsized to BUFx6f as well. A buffer
 # that finds no room within 1 um goes back to its size when the edits are placed.
-with_output_to_variable text { report_check_types -max_slew -violators }
 set slow_drivers [dict create]
-foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "eco: no instance for the slew violator $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+foreach iterm [slew_violator_iterms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
     set driver [[$net getFirstOutput] getInst]

@@ -1,8 +1,9 @@
 # Irwell-OPC post-route Vt swap
-# A data pin that the ECO's routed wires still drive over its limit gets a driver of the same size in SLVT. The
-# two flavours of a cell share their layout apart from the threshold implant, so the wires stay as routed and only
-# the timing changes. On run a0-eco-5, wire50073/A stayed at 102.9 ps at SS: the upsizing of its driver before the
-# route found no room within 1 um and was undone.
+# A data pin that the ECO's routed wires drive within 5 ps of its 100 ps limit, or over it, gets a driver of the
+# same size in SLVT. The two flavours of a cell share their layout apart from the threshold implant, so the wires
+# stay as routed and only the timing changes. On run a0-eco-5, wire50073/A stayed at 102.9 ps at SS: the upsizing
+# of its driver before the route found no room within 1 um and was undone. The 5 ps cover sign-off's own
+# extraction, which read 98.2 ps at wire49981/A on that run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_4_eco.sdc
@@ -20,11 +21,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 set report [open $::env(REPORTS_DIR)/5_5_eco_vt.txt w]
-
-proc slew_violators {} {
-    with_output_to_variable text { report_check_types -max_slew -violators }
-    return [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text]
-}
 
 # Check that two masters share their layout: size, and every pin's shapes
 proc same_layout {from to} {
@@ -55,17 +51,16 @@ proc same_layout {from to} {
     return 1
 }
 
-set before [slew_violators]
-clock_emit $report "eco_vt: [expr {[llength $before] / 2}] pins over their limit on the ECO's routed wires"
+# The limit is lowered by the margin for the search only
+set_max_transition 95 [current_design]
+set before [slew_violator_iterms]
+set_max_transition 100 [current_design]
+clock_emit $report "eco_vt: [llength $before] pins within 5 ps of their limit or over it on the ECO's routed wires"
 set swapped 0
 set drivers [dict create]
-foreach {line pin} $before {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "eco_vt: no instance for the slew violator $pin"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+foreach iterm $before {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
         error "eco_vt: no driver for the slew violator $pin"
     }
@@ -94,10 +89,10 @@ clock_emit $report "eco_vt: $swapped drivers swapped to SLVT"
 
 slack_report $report "after the Vt swap"
 hold_report $report "after the Vt swap"
-set after [slew_violators]
-clock_emit $report "eco_vt: [expr {[llength $after] / 2}] pins over their limit after the Vt swap"
-foreach {line pin} $after {
-    clock_emit $report "eco_vt: $line"
+set after [slew_violator_iterms]
+clock_emit $report "eco_vt: [llength $after] pins over their limit after the Vt swap"
+foreach iterm $after {
+    clock_emit $report "eco_vt: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its limit"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
