@@ -140,3 +140,24 @@ one whose files the run used.
      - not run
      - not reported
      - ``doc/eco_b0.rst``, section Repair on run a0-route-4
+   * - a0-eco-4
+     - b4e8ad5
+     - post-route ECO on run a0-route-4 with the tree's non-default rules
+       off before the route; routed, not finished
+     - +35.5 (extracted, stage's session)
+     - 0
+     - +2.2 (extracted)
+     - not run
+     - 631, 41, 14, 0 router markers
+     - not reported
+     - `a0_eco_4.rst <a0_eco_4.rst>`_
+   * - a0-eco-5
+     - a057f71 (ECO), 1af8c45 (Vt swap, finish)
+     - post-route ECO with port-register groups, Vt swap, finish, sign-off
+     - +33.1 (sign-off)
+     - 0
+     - +4.1 (sign-off)
+     - 0
+     - 0 router violations; sign-off drc: no marker beyond stock rules
+     - 10,590
+     - `a0_eco_5.rst <a0_eco_5.rst>`_

@@ -9,7 +9,7 @@ buses. It is one flat block, `irwell_opc`, on ASAP7 at 1.0 GHz at the SS
 corner, with operand collectors, a bank arbiter, read and dispatch crossbars
 and a preload stream on an 800 MHz fabric clock.
 
-![Layout of run a0-route-4](runs/images/a0_route_4.png)
+![Layout of run a0-eco-5](runs/images/a0_eco_5.png)
 
 The documents are in `doc/`: the specification (the plan, with floorplan and
 clocking), the interface (every port, register and ordering rule), the
@@ -17,53 +17,44 @@ design review table and the models.
 
 ## Status
 
-**A0 is not signed off. B0 is not built. No release has been made.**
+**A0 is not signed off: on run a0-eco-5 one port register is 1.0 ps
+outside the 50 ps port-skew window at SS, and every other sign-off check
+passes. B0 has not been built on that database. No release has been made.**
 
-The latest full pass is run a0-route-4 (flow at commit a42d999, from run
-a0-route-3's placement, whose inputs had not changed; record
-`runs/a0_route_4.rst`). Its recorded sign-off (`signoff run
-signoff/irwell_opc.toml --record`, in `runs/signoff.csv`) passed every
-group but four: `slack` (12 hold endpoints at FF, worst -4.4 ps),
-`electrical` (14 pins over 100 ps at SS, worst 122.9 ps), `clocks`
-(port-register skew 62.6 ps at SS against 50 ps; two register clock pins at
-118.6 ps at TT against 60 ps), and `ir`, which measured 2% or less on both
-rails, and `drc`, which found no marker beyond the stock rules; both
-failed only on the rows that `signoff/pending` still held for run
-a0-route-2's grid. Those rows were then removed, and `--only ir` passed
-(the whole sign-off has not been run again).
+The latest full pass is run a0-eco-5 (record `runs/a0_eco_5.rst`): the
+post-route ECO (`make eco`, commit a057f71) on run a0-route-4's routed
+database (flow at commit a42d999), the Vt swap and the finish from the
+ECO's database (`make eco-vt finish`, files of commit 1af8c45), and
+`signoff run signoff/irwell_opc.toml --record` (figures in
+`runs/signoff.csv` at commit 5f8dac4). Sign-off failed `slack`,
+`electrical` and `clocks`: the first two and one `clocks` item only on
+pending rows for hold and slew under which nothing failed any more (the
+rows are now removed), and `clocks` on port skew, 51.0 ps at SS against
+50 ps (one of 2,233 port registers, `slice[0].u_slice.write_data[13]`).
+The other 25 checks passed, `drc`, `ir`, `lvs` and `gatesim` among them.
 
-What closed since run a0-route-2:
+What closed since run a0-route-4:
 
-- Power grid (specification, section Power grid): M1/M2 rails stacked to
-  M9 straps of 1.96 um every 8 um, an M8 mesh over every rail, and M5 straps
-  over the SRAMs stacked to the mesh, with every stack cut 0.1 um from the
-  next. IR drop went from 85.1% / 53.0% to about 2% a rail, and the
-  grid's 4,058 deck markers are gone (`runs/a0_grid_trial.rst`,
-  `runs/a0_route_3.rst`).
-- Hold on SRAM inputs: a 25 ps hold margin at the SRAM clock pins in the
-  flow's SDC only; no SRAM input misses on runs a0-route-3 and a0-route-4.
-- Transition on data pins: a slew and hold repair after global route
-  (`flow/post_grt.tcl`); data pins over 100 ps at SS went from 99 (run
-  a0-route-3) to 6.
-- The clock spread of run a0-route-3 (250.5 ps) came from splitting trunk
-  nets; only nets below the trunk are split now
-  (`runs/a0_trial_cts_split.rst`).
+- The post-route ECO routes (`runs/a0_eco_4.rst`): 768 of the markers that
+  stopped it were spacing between the rails and pin vias of the tree's
+  root nets, judged by the tree's non-default rule on wires that the flow
+  had routed. With that rule taken off before the route, the route went
+  631, 41, 14, 0 markers in 35 min. A pin without access point (DRT-1231)
+  on an unchanged scan-enable net still stops the first attempt; the retry
+  tears that net up and routes. `make final` now finishes from the ECO's
+  database.
+- Hold: +4.1 ps worst, none failing (was -4.4 ps at FF, 12 endpoints).
+- Transition: no pin over 100 ps (worst 98.2 ps at SS; was 14 pins, worst
+  122.9 ps); clock-pin slew at TT 47.5 ps against 60 ps (was 118.6 ps);
+  clock-net transition 68.5 ps against 75 ps on the project's own check
+  (was 122.9 ps).
+- Port-register skew from 62.6 ps (385 registers over) to 51.0 ps (one
+  over) at SS, 44.1 ps at TT and 40.9 ps at FF: the ECO hangs late groups
+  of port registers earlier in the tree.
 
-- A0 hand-off views (`make handoff`) were rebuilt from run a0-route-4's
-  database and read back, 11 of 11 (abstract against block within 1.6 ps).
-
-Run a0-eco-3 (commit 76629ad, record `runs/a0_eco_3.rst`) ran the
-post-route ECO on run a0-route-4's routed database, with a new clock-net
-repair on the extracted wires: 12 buffers on the seven clock nets over
-75 ps, 30 slew buffers and 8 hold cells, placed with no unchanged cell
-moved. Its detailed route stopped in all three attempts on a pin without
-access point (DRT-1231), on scan-enable nets that the ECO had not changed,
-after 807 to 809 markers in its second iteration (about 30 min an
-iteration at 8 threads). No A0 figure comes from it, and `make final` still
-finishes from the router's database. The same run found the cause of the
-port-register skew: the operand registers sit behind each slice's output
-clock gate, which hangs from a leaf of the `clk_shader` tree, and arrive
-about 89 ps after the ungated port registers.
+Run a0-eco-6 changes the port-register step so that each group is brought
+to the mean by a chain of buffers; it had not been signed off at the
+commit of this text.
 
 What is open, with its cause, is in `signoff/pending` and under Open items.
 
@@ -71,25 +62,25 @@ Figures below name their run and the commit whose files it used.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-route-2 sign-off `bench`, 677880d; `bench` passed again on a0-route-4 | met |
+| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-route-2 sign-off `bench`, 677880d; `bench` passed again on a0-eco-5 | met |
 | Latency without bank conflicts | at most 7 cycles | 7 | a0-route-2 sign-off `bench`, 677880d | met |
-| Bench, coverage, mutants, gate-level simulation | pass | pass | a0-route-4 sign-off, a42d999 | met |
-| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-route-4 sign-off | met |
-| Cells | at most 110,000 planned | 39,777 synthesized (buffers and ties aside) | a0-route-4 sign-off | met |
-| Utilization and aspect | 46%, 1.6:1 | 49.95% routed; 1.600 | a0-route-4 own checks, 55e4f06 | met |
-| Setup, every mode and corner | not negative | +34.8 ps at SS (`func`, flow's extracted report); sign-off setup met everywhere | a0-route-4 | met |
-| Hold, every mode and corner | not negative | -4.4 ps at FF (12 endpoints, -22.2 ps in all), both modes; met at SS and TT | a0-route-4 sign-off | open |
-| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 336.8 ps and 118.6 ps at SS (extracted, from the port) | a0-route-4 own check, 55e4f06 | skew open |
-| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 62.6 ps at SS, 51.5 ps at TT | a0-route-4 sign-off | open |
-| SLVT share | at most 35% of cells | 3.89% | a0-route-4 own check | met |
-| Hold buffers | under 10% of cell area | 7.67% (8,067 cells) | a0-route-4 own check | met |
-| Maximum transition | 100 ps | 122.9 ps at SS (14 pins: 8 clock, 6 data) | a0-route-4 sign-off | open |
-| Clock-net transition, every corner | at most 75 ps | 122.9 ps at SS (extracted); clock pins at TT 118.6 ps against sign-off's 60 ps | a0-route-4 own clock-tree check and sign-off | open |
-| Static IR drop | at most 3% per rail | 2.32% on VDD (16.2 mV), 2.35% on VSS (16.5 mV), at the 28 bump points of each rail | a0-route-4 sign-off | met |
-| DRC | clean | no marker beyond the rules that stock blocks break (65,753 stock markers not judged) | a0-route-4 sign-off | met |
-| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-route-4 own check | met |
-| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-route-4 own check | met |
-| B0 ECO allowance | at most 4% of A0's instances | 0.19% estimated (133 instances of 68,539); the ECO's repair added 611 (0.89%) before its route | a0-route-4 own check, 4fafbcb; run b0-preroute-2, 8990fb8 | met as an estimate |
+| Bench, coverage, mutants, gate-level simulation | pass | pass | a0-eco-5 sign-off | met |
+| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-eco-5 sign-off | met |
+| Cells | at most 110,000 planned | 39,777 synthesized (buffers and ties aside) | a0-eco-5 sign-off | met |
+| Utilization and aspect | 46%, 1.6:1 | 49.97% routed; 1.600 | a0-eco-5 own checks, 5f8dac4 | met |
+| Setup, every mode and corner | not negative | +33.1 ps (func, SS) | a0-eco-5 sign-off | met |
+| Hold, every mode and corner | not negative | +4.1 ps | a0-eco-5 sign-off | met |
+| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 322.7 ps and 104.8 ps at SS (extracted, from the port); sign-off's skew figure 92.9 ps | a0-eco-5 own check, 5f8dac4 | skew open |
+| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 51.0 ps at SS (1 of 2,233 over), 44.1 ps at TT, 40.9 ps at FF | a0-eco-5 sign-off | open |
+| SLVT share | at most 35% of cells | 3.92% | a0-eco-5 own check | met |
+| Hold buffers | under 10% of cell area | 7.74% | a0-eco-5 own check | met |
+| Maximum transition | 100 ps | 98.2 ps at SS (`wire49981/A`), none over | a0-eco-5 sign-off | met |
+| Clock-net transition, every corner | at most 75 ps | 68.5 ps (extracted, own check); clock pins at TT 47.5 ps against sign-off's 60 ps | a0-eco-5 own check and sign-off | met |
+| Static IR drop | at most 3% per rail | 2.32% on VDD (16.2 mV), 1.92% on VSS (13.5 mV), at the 28 bump points of each rail | a0-eco-5 sign-off | met |
+| DRC | clean | no marker beyond the rules that stock blocks break (65,812 stock markers not judged) | a0-eco-5 sign-off | met |
+| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-eco-5 own check | met |
+| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-eco-5 own check | met |
+| B0 ECO allowance | at most 4% of A0's instances | 0.125% estimated on run a0-eco-5 (1 hold endpoint, 675 slow data nets) | a0-eco-5 own check, 5f8dac4 | met as an estimate |
 
 Sign-off's `electrical` check holds clock pins to 100 ps, as its report
 shows (`limit 0.100000` on `clkbuf_*` pins), not to the SDC's
@@ -129,11 +120,12 @@ then legalized: 672 cells resized (664 for transition, 509 of them by
 a Vt swap alone) and 611
 instances added (15 shared hold cells, 514 transition buffers, 82 hold
 cells), none of the 67,850 unchanged cells moved, largest move 1.458 um
-(`doc/eco_b0.rst`, section Repair on run a0-route-4). **B0 has not been
-routed, finished or signed off**, and its hand-off views are not built:
-the machine runs one detailed route at a time, and A0's post-route ECO
-held it. A0's frozen tree still has clock pins at 122.9 ps, so B0's 75 ps
-clock-net target waits on A0's tree.
+(`doc/eco_b0.rst`, section Repair on run a0-route-4). B0's route is the
+A0 ECO's route, which now converges. **B0 has not been built on A0's
+ECO-finished database (run a0-eco-5), routed, finished or signed off**,
+and its hand-off views are not built. On run a0-eco-5 the B0 estimate
+(`make checks`) is 1 hold endpoint and 675 data nets over B0's 75 ps,
+0.125% of A0's instances.
 
 ## Using it
 
@@ -150,10 +142,12 @@ GNU make. The Murphi models also need Debian's `rumur`.
 | `make ci-place` | runs the flow through global placement with its checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | runs `signoff --early` on the placed database |
-| `make cts route final` | continues the flow to GDS from the router's database; `final` also writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
+| `make cts route final` | continues the flow to GDS; `final` runs the post-route ECO (`make eco`, then `make eco-vt`) and finishes from its database (`make finish`), and writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
 | `make cts-trial CTS_TRIAL=NAME CTS_TRIAL_ARGS='...'` | builds a clock tree on the placed database with other tree arguments and reports insertion and skew |
 | `make checks SPEF=...` | the project's own checks on the latest database (scan shift, X after reset, clock tree, SLVT, hold buffers, outline, B0 ECO estimate); give the routed SPEF to time extracted wires |
-| `make eco` | repairs clock nets, hold and slew on the extracted wires of the routed database, into `5_4_eco.odb`; routes again up to three times while the router stops on pins without access point, keeping each attempt's log. Not yet converging (run a0-eco-3), so not part of `make final` |
+| `make eco` | on the extracted wires of the routed database: brings groups of port registers to their clock's mean arrival, repairs clock nets over 75 ps, slew and hold, places the edits with no unchanged cell moved and routes them, into `5_4_eco.odb`; routes again up to three times while the router stops on pins without access point, keeping each attempt's log |
+| `make eco-vt` | swaps to SLVT, at the same size and layout, the drivers of data pins still within 5 ps of 100 ps after the ECO's route, into `5_5_eco_vt.odb` |
+| `make finish` | the flow's final report and GDS from `5_5_eco_vt.odb`, and the routed timing and layout picture |
 | `make b0` | builds the B0 revision from A0's final database under `build/b0/` |
 | `make handoff` | writes and reads back GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF and SDC under `build/handoff/` |
 | `make signoff` | rebuilds everything from a clean build, runs the whole sign-off and then the project's checks |
@@ -182,24 +176,19 @@ is seen to fail on a bad input, kept in `tests/cases/` for the checks), and ends
 
 ## Open items
 
-- A0 sign-off (run a0-route-4): 12 hold endpoints at FF (-4.4 ps), 14
-  pins over 100 ps at SS (8 clock, 6 data), port-register skew 62.6 ps at
-  SS against 50 ps, and two register clock pins at 118.6 ps at TT against
-  60 ps. The post-route ECO repairs all of these on its estimate (run
-  a0-eco-3), but its route does not converge.
-- Port-register skew: the output clock gates hang from leaves of the
-  `clk_shader` tree; the tree build must hang them about 90 ps earlier or
-  count the gated trees' insertion. Not yet tried.
-- Clock skew 118.6 ps against 80 ps, and clock-net transition 122.9 ps
-  against 75 ps (project's check, extracted), on run a0-route-4.
-- The post-route ECO's detailed route: three attempts each stopped by
-  DRT-1231 on nets that it had not changed, with 286 M1 and about 480 M2
-  spacing markers that the second iteration did not move. The router's
-  marker report of that iteration lists only 34 other markers, so those
-  768 have not been placed. The ECO is therefore not part of `make final`.
-- B0: repair and legalization pass on run a0-route-4 (run b0-preroute-2);
-  not routed, signed off or handed off. It uses the same route as A0's
-  ECO.
+- A0 port-register skew: 51.0 ps at SS against 50 ps on run a0-eco-5, one
+  register of slice 0's `write_data` group. The ECO had hung that group's
+  clock gate from a slow net, which gained it less than the stage's
+  estimate. Run a0-eco-6 (chains of buffers to the mean) has not been
+  signed off at this commit.
+- Clock skew over every sink 104.8 ps against 80 ps (project's check,
+  extracted, run a0-eco-5): the SRAMs and gated trees spread the arrivals.
+  Not addressed by the ECO.
+- The ECO's first route attempt stops on DRT-1231 on an unchanged
+  scan-enable net (`net49448`) in every run so far; the retry costs about
+  12 minutes.
+- B0: not built on run a0-eco-5; not routed, signed off or handed off.
+- Hand-off views were last built from run a0-route-4's database.
 - No release; `make signoff` has not been run as one command.
 - The Murphi arbiter model runs with two collectors, not three, in two
   separate runs, and the round-robin wait bound that it found is not yet a
