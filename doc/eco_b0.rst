@@ -84,7 +84,11 @@ RTL, scripts and database are never written. The stage works under
 #. ``flow/b0_eco.tcl`` repairs the block on A0's extraction, read for the
    slow and the fast corner, with placement estimates for the nets it makes.
    It then legalizes and routes the changed nets through
-   ``flow/eco_route.tcl`` and writes ``6_1_fill.odb``.
+   ``flow/eco_route.tcl`` and writes ``6_1_fill.odb``. That route is the
+   one of A0's post-route ECO: it takes the tree's non-default rules off
+   before the router starts (runs a0-eco-4 and a0-eco-5 converged so), and
+   runs again, up to three times, while the router stops on a pin without
+   access point.
 #. The flow's own final steps write ``6_final.odb``, ``.def``, ``.v`` and
    ``.spef``, and merge ``6_final.gds``, all in
    ``build/b0/results/asap7/irwell_opc/base``. The ECO's report is
