@@ -361,3 +361,39 @@ estimate; most of the difference is the 514 buffers of ``repair_design``
 against 91 in the estimate. Why it buffered so many more nets was not
 analysed in this session.
 
+
+Repair on run a0-eco-5
+----------------------
+
+``make b0-repair`` (4 threads, commit 6c52cc5's files, under a build folder
+of its own) on run a0-eco-5's final database, the first A0 finished from
+the post-route ECO, is run b0-preroute-3. Before the repair, B0's
+constraints found one hold miss at FF (-0.9 ps) where run a0-route-4 had
+given 107. Its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Resize for transition
+     - 637 cells, 506 of them by a Vt swap alone; 9 put back at their old
+       size for want of room within 1 um
+   * - Hold cells at shared drivers
+     - none (11 misses under 2 ps, no shared driver)
+   * - ``repair_design``
+     - 466 buffers; one slow driver left
+   * - ``repair_timing -hold``
+     - 18 cells; no hold miss left on the estimate (+2.1 ps at FF)
+   * - Cells that the repair moved
+     - 1, put back at its A0 place
+   * - Legalization
+     - 484 cells added (0.71% of 68,494 A0 cells) and 643 resized; none of
+       the 68,010 unchanged cells moved; 56 resized cells moved, largest
+       move 0.918 um (``wire49982``)
+
+Setup at SS showed one endpoint at -27.2 ps on the repair's estimate, the
+flow-only path from ``scan_mode`` seen on run b0-preroute-2. ``make checks``
+on run a0-eco-5 estimated 1 hold endpoint and 675 data nets over 75 ps, 0.125%
+of the instances; as on run a0-route-4, ``repair_design`` buffered many more
+nets than the estimate counts. The route was not run on this database.

@@ -161,3 +161,13 @@ one whose files the run used.
      - 0 router violations; sign-off drc: no marker beyond stock rules
      - 10,590
      - `a0_eco_5.rst <a0_eco_5.rst>`_
+   * - b0-preroute-3
+     - 6c52cc5
+     - B0 repair and legalization on run a0-eco-5, no route
+     - -27.2 (one flow-only path from ``scan_mode``; estimate)
+     - -27.2
+     - +2.1 (B0 constraints, estimate)
+     - not run
+     - not run
+     - 10,629 (estimate)
+     - ``doc/eco_b0.rst``, section Repair on run a0-eco-5
