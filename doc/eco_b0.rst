@@ -388,7 +388,7 @@ given 107. Its report:
    * - Cells that the repair moved
      - 1, put back at its A0 place
    * - Legalization
-     - 484 cells added (0.71% of 68,494 A0 cells) and 643 resized; none of
+     - 484 cells added (0.70% of the 68,653 A0 cells that it counts) and 643 resized; none of
        the 68,010 unchanged cells moved; 56 resized cells moved, largest
        move 0.918 um (``wire49982``)
 
