@@ -171,3 +171,13 @@ one whose files the run used.
      - not run
      - 10,629 (estimate)
      - ``doc/eco_b0.rst``, section Repair on run a0-eco-5
+   * - a0-eco-6
+     - 5f8dac4
+     - post-route ECO with port-register chains, Vt swap, finish, sign-off
+     - +19.3 (sign-off)
+     - 0
+     - -8.6 (sign-off, 3 endpoints at FF)
+     - 0
+     - 0 router violations; sign-off drc: no marker beyond stock rules
+     - 10,629
+     - `a0_eco_6.rst <a0_eco_6.rst>`_
