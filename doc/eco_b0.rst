@@ -397,3 +397,18 @@ flow-only path from ``scan_mode`` seen on run b0-preroute-2. ``make checks``
 on run a0-eco-5 estimated 1 hold endpoint and 675 data nets over 75 ps, 0.125%
 of the instances; as on run a0-route-4, ``repair_design`` buffered many more
 nets than the estimate counts. The route was not run on this database.
+
+``make b0`` on run a0-eco-6
+---------------------------
+
+``make b0`` (8 threads, commit 1757314's files, the ECO route's list of
+nets without access point seeded with ``net49448``) on run a0-eco-6's final
+database stopped after 4 minutes, before the route: 640 cells resized for
+transition (506 by a Vt swap alone, 10 put back for want of room), 50 hold
+misses under 2 ps with 2 drivers shared by 4 of them, and then
+``insert_buffer`` at the first shared driver failed with GRT-0703 (no
+segment of the routing connects to the pin position) inside the
+incremental global route that the stage opens before its edits. On run
+a0-eco-5's database the same step found no shared driver, so it never
+called ``insert_buffer``. Which net and pin the global router could not
+follow was not read; the step has no fallback for it yet.

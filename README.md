@@ -9,7 +9,7 @@ buses. It is one flat block, `irwell_opc`, on ASAP7 at 1.0 GHz at the SS
 corner, with operand collectors, a bank arbiter, read and dispatch crossbars
 and a preload stream on an 800 MHz fabric clock.
 
-![Layout of run a0-eco-5](runs/images/a0_eco_5.png)
+![Layout of run a0-eco-6](runs/images/a0_eco_6.png)
 
 The documents are in `doc/`: the specification (the plan, with floorplan and
 clocking), the interface (every port, register and ordering rule), the
@@ -17,21 +17,23 @@ design review table and the models.
 
 ## Status
 
-**A0 is not signed off: on run a0-eco-5 one port register is 1.0 ps
-outside the 50 ps port-skew window at SS, and every other sign-off check
-passes. B0 has not been built on that database. No release has been made.**
+**A0 is not signed off: on run a0-eco-6, sign-off fails only hold, on
+three endpoints at FF (worst -8.6 ps) and two at TT (-2.8 ps); every other
+sign-off check passes. B0 has not been built on that database. No release
+has been made.**
 
-The latest full pass is run a0-eco-5 (record `runs/a0_eco_5.rst`): the
-post-route ECO (`make eco`, commit a057f71) on run a0-route-4's routed
-database (flow at commit a42d999), the Vt swap and the finish from the
-ECO's database (`make eco-vt finish`, files of commit 1af8c45), and
+The latest full pass is run a0-eco-6 (record `runs/a0_eco_6.rst`): the
+post-route ECO (`make eco`'s steps after the extraction, commit 5f8dac4)
+on run a0-route-4's routed database (flow at commit a42d999), the Vt swap
+and the finish from the ECO's database (`make eco-vt finish`), and
 `signoff run signoff/irwell_opc.toml --record` (figures in
-`runs/signoff.csv` at commit 5f8dac4). Sign-off failed `slack`,
-`electrical` and `clocks`: the first two and one `clocks` item only on
-pending rows for hold and slew under which nothing failed any more (the
-rows are now removed), and `clocks` on port skew, 51.0 ps at SS against
-50 ps (one of 2,233 port registers, `slice[0].u_slice.write_data[13]`).
-The other 25 checks passed, `drc`, `ir`, `lvs` and `gatesim` among them.
+`runs/signoff.csv` at commit f9aa914). Sign-off failed `slack` on hold,
+and `clocks` only on a pending row for port skew under which nothing
+failed any more (the row is now removed); 26 checks passed, `drc`, `ir`,
+`lvs`, `gatesim` and `electrical` among them. The run before it,
+a0-eco-5 (`runs/a0_eco_5.rst`), met hold (+4.1 ps) and missed port skew by
+1.0 ps on one register; run a0-eco-6's port-register step met the skew and
+lost hold on scan paths between the leaves that it moved.
 
 What closed since run a0-route-4:
 
@@ -40,21 +42,16 @@ What closed since run a0-route-4:
   root nets, judged by the tree's non-default rule on wires that the flow
   had routed. With that rule taken off before the route, the route went
   631, 41, 14, 0 markers in 35 min. A pin without access point (DRT-1231)
-  on an unchanged scan-enable net still stops the first attempt; the retry
-  tears that net up and routes. `make final` now finishes from the ECO's
-  database.
-- Hold: +4.1 ps worst, none failing (was -4.4 ps at FF, 12 endpoints).
-- Transition: no pin over 100 ps (worst 98.2 ps at SS; was 14 pins, worst
-  122.9 ps); clock-pin slew at TT 47.5 ps against 60 ps (was 118.6 ps);
-  clock-net transition 68.5 ps against 75 ps on the project's own check
-  (was 122.9 ps).
-- Port-register skew from 62.6 ps (385 registers over) to 51.0 ps (one
-  over) at SS, 44.1 ps at TT and 40.9 ps at FF: the ECO hangs late groups
-  of port registers earlier in the tree.
-
-Run a0-eco-6 changes the port-register step so that each group is brought
-to the mean by a chain of buffers; it had not been signed off at the
-commit of this text.
+  on an unchanged net still stops the first attempt in most runs; the
+  retry tears that net up and routes. `make final` now finishes from the
+  ECO's database.
+- Transition: no pin over 100 ps (worst 93.5 ps at SS; was 14 pins, worst
+  122.9 ps); clock-pin slew at TT 47.5 ps against 60 ps (was 118.6 ps).
+- Port-register skew: 46.7 ps at SS, 40.9 ps at TT, 38.3 ps at FF against
+  50 ps (was 62.6 ps with 385 registers over): the ECO brings groups of
+  port registers to their clock's mean by chains of buffers.
+- Hold was met on run a0-eco-5 (+4.1 ps) and is open again on run
+  a0-eco-6 (above).
 
 What is open, with its cause, is in `signoff/pending` and under Open items.
 
@@ -62,22 +59,22 @@ Figures below name their run and the commit whose files it used.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-route-2 sign-off `bench`, 677880d; `bench` passed again on a0-eco-5 | met |
+| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-route-2 sign-off `bench`, 677880d; `bench` passed again on a0-eco-6 | met |
 | Latency without bank conflicts | at most 7 cycles | 7 | a0-route-2 sign-off `bench`, 677880d | met |
-| Bench, coverage, mutants, gate-level simulation | pass | pass | a0-eco-5 sign-off | met |
-| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-eco-5 sign-off | met |
-| Cells | at most 110,000 planned | 39,777 synthesized (buffers and ties aside) | a0-eco-5 sign-off | met |
+| Bench, coverage, mutants, gate-level simulation | pass | pass | a0-eco-6 sign-off | met |
+| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-eco-6 sign-off | met |
+| Cells | at most 110,000 planned | 39,777 synthesized (buffers and ties aside) | a0-eco-6 sign-off | met |
 | Utilization and aspect | 46%, 1.6:1 | 49.97% routed; 1.600 | a0-eco-5 own checks, 5f8dac4 | met |
-| Setup, every mode and corner | not negative | +33.1 ps (func, SS) | a0-eco-5 sign-off | met |
-| Hold, every mode and corner | not negative | +4.1 ps | a0-eco-5 sign-off | met |
+| Setup, every mode and corner | not negative | +19.3 ps (func, SS) | a0-eco-6 sign-off | met |
+| Hold, every mode and corner | not negative | -8.6 ps at FF (3 endpoints), -2.8 ps at TT (2), both modes; +4.1 ps on run a0-eco-5 | a0-eco-6 sign-off | open |
 | Clock insertion and skew, every sink | at most 350 ps and 80 ps | 322.7 ps and 104.8 ps at SS (extracted, from the port); sign-off's skew figure 92.9 ps | a0-eco-5 own check, 5f8dac4 | skew open |
-| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 51.0 ps at SS (1 of 2,233 over), 44.1 ps at TT, 40.9 ps at FF | a0-eco-5 sign-off | open |
+| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 46.7 ps at SS, 40.9 ps at TT, 38.3 ps at FF | a0-eco-6 sign-off | met |
 | SLVT share | at most 35% of cells | 3.92% | a0-eco-5 own check | met |
 | Hold buffers | under 10% of cell area | 7.74% | a0-eco-5 own check | met |
-| Maximum transition | 100 ps | 98.2 ps at SS (`wire49981/A`), none over | a0-eco-5 sign-off | met |
+| Maximum transition | 100 ps | 93.5 ps at SS (`clkbuf_regs_0_clk_shader/A`), none over | a0-eco-6 sign-off | met |
 | Clock-net transition, every corner | at most 75 ps | 68.5 ps (extracted, own check); clock pins at TT 47.5 ps against sign-off's 60 ps | a0-eco-5 own check and sign-off | met |
-| Static IR drop | at most 3% per rail | 2.32% on VDD (16.2 mV), 1.92% on VSS (13.5 mV), at the 28 bump points of each rail | a0-eco-5 sign-off | met |
-| DRC | clean | no marker beyond the rules that stock blocks break (65,812 stock markers not judged) | a0-eco-5 sign-off | met |
+| Static IR drop | at most 3% per rail | 2.32% on VDD (16.3 mV), 1.95% on VSS (13.6 mV), at the 28 bump points of each rail | a0-eco-6 sign-off | met |
+| DRC | clean | no marker beyond the rules that stock blocks break | a0-eco-6 sign-off | met |
 | Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-eco-5 own check | met |
 | Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-eco-5 own check | met |
 | B0 ECO allowance | at most 4% of A0's instances | 0.125% estimated on run a0-eco-5 (1 hold endpoint, 675 slow data nets) | a0-eco-5 own check, 5f8dac4 | met as an estimate |
@@ -122,10 +119,16 @@ instances added (15 shared hold cells, 514 transition buffers, 82 hold
 cells), none of the 67,850 unchanged cells moved, largest move 1.458 um
 (`doc/eco_b0.rst`, section Repair on run a0-route-4). B0's route is the
 A0 ECO's route, which now converges. **B0 has not been built on A0's
-ECO-finished database (run a0-eco-5), routed, finished or signed off**,
-and its hand-off views are not built. On run a0-eco-5 the B0 estimate
-(`make checks`) is 1 hold endpoint and 675 data nets over B0's 75 ps,
-0.125% of A0's instances.
+ECO-finished database, routed, finished or signed off**, and its hand-off
+views are not built. On run a0-eco-5's database, `make b0-repair` (run
+b0-preroute-3) legalized with 484 instances added and 643 resized, none of
+the unchanged cells moved, largest move 0.918 um (`doc/eco_b0.rst`,
+section Repair on run a0-eco-5). On run a0-eco-6's database, `make b0`
+stopped in its first hold step: `insert_buffer` at a shared driver failed
+with GRT-0703 (no routed segment at the pin position) inside the
+incremental global route; the net was not identified. On run a0-eco-5 the
+B0 estimate (`make checks`) is 1 hold endpoint and 675 data nets over B0's
+75 ps, 0.125% of A0's instances.
 
 ## Using it
 
@@ -176,18 +179,19 @@ is seen to fail on a bad input, kept in `tests/cases/` for the checks), and ends
 
 ## Open items
 
-- A0 port-register skew: 51.0 ps at SS against 50 ps on run a0-eco-5, one
-  register of slice 0's `write_data` group. The ECO had hung that group's
-  clock gate from a slow net, which gained it less than the stage's
-  estimate. Run a0-eco-6 (chains of buffers to the mean) has not been
-  signed off at this commit.
-- Clock skew over every sink 104.8 ps against 80 ps (project's check,
-  extracted, run a0-eco-5): the SRAMs and gated trees spread the arrivals.
-  Not addressed by the ECO.
-- The ECO's first route attempt stops on DRT-1231 on an unchanged
-  scan-enable net (`net49448`) in every run so far; the retry costs about
-  12 minutes.
-- B0: not built on run a0-eco-5; not routed, signed off or handed off.
+- A0 hold: 3 endpoints at FF (-8.6 ps) and 2 at TT (-2.8 ps) on run
+  a0-eco-6, scan shift paths between registers whose clock leaves the
+  ECO's port-register step moved apart, and one data path; the ECO's hold
+  repair times the new clock nets on placement estimates. Next: hold
+  repair on extracted wires after the port step, in the same stage.
+- Clock skew over every sink against 80 ps (project's check, extracted):
+  104.8 ps on run a0-eco-5; the SRAMs and gated trees spread the
+  arrivals. Not addressed by the ECO.
+- The ECO's first route attempt stops on DRT-1231 on a pin without access
+  point (`net49448` on runs a0-eco-3 and a0-eco-5, a moved register's net
+  on run a0-eco-6); each retry costs 12 to 35 minutes.
+- B0: `make b0` stops with GRT-0703 in its shared-driver hold step on run
+  a0-eco-6's database; not routed, signed off or handed off.
 - Hand-off views were last built from run a0-route-4's database.
 - No release; `make signoff` has not been run as one command.
 - The Murphi arbiter model runs with two collectors, not three, in two
