@@ -64,20 +64,20 @@ Figures below name their run and the commit whose files it used.
 | Bench, coverage, mutants, gate-level simulation | pass | pass | a0-eco-6 sign-off | met |
 | Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-eco-6 sign-off | met |
 | Cells | at most 110,000 planned | 39,777 synthesized (buffers and ties aside) | a0-eco-6 sign-off | met |
-| Utilization and aspect | 46%, 1.6:1 | 49.97% routed; 1.600 | a0-eco-5 own checks, 5f8dac4 | met |
+| Utilization and aspect | 46%, 1.6:1 | 50.03% routed; 1.600 | a0-eco-6 own checks, a93c348 | met |
 | Setup, every mode and corner | not negative | +19.3 ps (func, SS) | a0-eco-6 sign-off | met |
 | Hold, every mode and corner | not negative | -8.6 ps at FF (3 endpoints), -2.8 ps at TT (2), both modes; +4.1 ps on run a0-eco-5 | a0-eco-6 sign-off | open |
-| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 322.7 ps and 104.8 ps at SS (extracted, from the port); sign-off's skew figure 92.9 ps | a0-eco-5 own check, 5f8dac4 | skew open |
+| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 327.0 ps and 103.9 ps at SS (extracted, from the port); sign-off's skew figure 90.8 ps | a0-eco-6 own check, a93c348 | skew open |
 | Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 46.7 ps at SS, 40.9 ps at TT, 38.3 ps at FF | a0-eco-6 sign-off | met |
-| SLVT share | at most 35% of cells | 3.92% | a0-eco-5 own check | met |
-| Hold buffers | under 10% of cell area | 7.74% | a0-eco-5 own check | met |
+| SLVT share | at most 35% of cells | 3.96% | a0-eco-6 own check | met |
+| Hold buffers | under 10% of cell area | 7.99% | a0-eco-6 own check | met |
 | Maximum transition | 100 ps | 93.5 ps at SS (`clkbuf_regs_0_clk_shader/A`), none over | a0-eco-6 sign-off | met |
-| Clock-net transition, every corner | at most 75 ps | 68.5 ps (extracted, own check); clock pins at TT 47.5 ps against sign-off's 60 ps | a0-eco-5 own check and sign-off | met |
+| Clock-net transition, every corner | at most 75 ps | 68.5 ps (extracted, own check); clock pins at TT 47.5 ps against sign-off's 60 ps | a0-eco-6 own check and sign-off | met |
 | Static IR drop | at most 3% per rail | 2.32% on VDD (16.3 mV), 1.95% on VSS (13.6 mV), at the 28 bump points of each rail | a0-eco-6 sign-off | met |
 | DRC | clean | no marker beyond the rules that stock blocks break | a0-eco-6 sign-off | met |
-| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-eco-5 own check | met |
-| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-eco-5 own check | met |
-| B0 ECO allowance | at most 4% of A0's instances | 0.125% estimated on run a0-eco-5 (1 hold endpoint, 675 slow data nets) | a0-eco-5 own check, 5f8dac4 | met as an estimate |
+| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-eco-6 own check | met |
+| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-eco-6 own check | met |
+| B0 ECO allowance | at most 4% of A0's instances | 0.155% estimated on run a0-eco-6 (23 hold endpoints, 679 slow data nets); b0-preroute-3 on run a0-eco-5 added 484 (0.70%) before its route | a0-eco-6 own check, a93c348; doc/eco_b0.rst | met as an estimate |
 
 Sign-off's `electrical` check holds clock pins to 100 ps, as its report
 shows (`limit 0.100000` on `clkbuf_*` pins), not to the SDC's
@@ -128,7 +128,7 @@ stopped in its first hold step: `insert_buffer` at a shared driver failed
 with GRT-0703 (no routed segment at the pin position) inside the
 incremental global route; the net was not identified. On run a0-eco-5 the
 B0 estimate (`make checks`) is 1 hold endpoint and 675 data nets over B0's
-75 ps, 0.125% of A0's instances.
+75 ps, 0.125% of A0's instances; on run a0-eco-6, 23 and 679, 0.155%.
 
 ## Using it
 
@@ -185,7 +185,7 @@ is seen to fail on a bad input, kept in `tests/cases/` for the checks), and ends
   repair times the new clock nets on placement estimates. Next: hold
   repair on extracted wires after the port step, in the same stage.
 - Clock skew over every sink against 80 ps (project's check, extracted):
-  104.8 ps on run a0-eco-5; the SRAMs and gated trees spread the
+  103.9 ps on run a0-eco-6; the SRAMs and gated trees spread the
   arrivals. Not addressed by the ECO.
 - The ECO's first route attempt stops on DRT-1231 on a pin without access
   point (`net49448` on runs a0-eco-3 and a0-eco-5, a moved register's net
