@@ -61,7 +61,7 @@ A case file is JSON with ``collectors``, ``policy`` (``oldest`` or
 ``["reg", p]``, ``["uni", slot, offset]`` or ``["none"]``), ``writebacks``
 (``cycle`` presented, ``addr`` and optional ``data``), an optional ``remap`` table
 and ``expect``, which names instructions and the values of ``accept``,
-``complete``, ``credit``, ``operands``, ``latency``, ``denials`` or
+``complete``, ``credit``, ``operands``, ``latency``, ``wait``, ``denials`` or
 ``conflict_free``. Cycles count from the first cycle of the run, in which
 ``iss_ready`` is already high. The command fails on any difference.
 
@@ -196,12 +196,29 @@ Round robin and the starvation guard
    guard does not act, and the wait is bounded by the pointer alone. With two
    collectors the oldest instruction goes at most 18 cycles without completing
    under oldest first (a bound of 17 fails), and at most 33 under round robin (32
-   fails). The directed case
-   ``--directed round-robin`` shows it: A (three bank-0 sources) is offered in cycle
-   0 and a one-source bank-0 instruction in every cycle after, with write-backs to
-   bank 0 presented in two of every three cycles from cycle 2. A is accepted at
-   edge 1 and completes in cycle 17 with no denial, against cycle 11 under oldest
-   first.
+   fails).
+
+   You can see this with ``--directed round-robin``, which runs with the number of
+   collectors given by ``--collectors`` (2, 3 or 4, default 3). A (three bank-0
+   sources) is offered in cycle 0 and a one-source bank-0 instruction in every
+   cycle after, with write-backs to bank 0 presented in two of every three cycles
+   from cycle 2 to cycle 21. A is accepted at edge 1 and is never denied. With two
+   collectors A completes in cycle 17, against cycle 11 under oldest first, and the
+   case checks that cycle. With three or four collectors the case prints the cycle
+   in which A completes but checks only the acceptance edge and the denials.
+
+   ``--directed round-robin-wait`` gives the stimulus of the testbench's
+   round-robin wait check (run ``test=starvation``). A one-source bank-0
+   instruction is run first, which leaves the bank-0 pointer just past collector
+   0, and the block is idle again when A is offered in cycle 10 and allocated to
+   collector 0. The twelve bank-0 instructions follow one a cycle, and write-backs
+   to bank 0 are presented in two of every three cycles from cycle 12 to cycle 39.
+   Each read of A must then wait for a grant to every other collector. The wait is
+   the completion cycle minus the acceptance edge, as in the testbench. With three
+   collectors A is accepted at edge 11 and completes in cycle 39, a wait of 28
+   cycles behind six younger instructions, which is the testbench's bound. The
+   case fails on any other wait and is part of ``--selftest``. With two or four
+   collectors the wait is printed but not checked.
 
 Short release of rst_fabric_n
    If ``rst_fabric_n`` rises and falls again within a few fabric cycles, the high

@@ -651,6 +651,7 @@ def run_case(case, verbose=False):
             "credit": instruction.completed + CREDIT_DELAY,
             "operands": instruction.completed + OPERAND_DELAY,
             "latency": instruction.completed + OPERAND_DELAY - instruction.accept_edge,
+            "wait": instruction.completed - instruction.accept_edge,
             "denials": instruction.denials,
             "conflict_free": at_ports[instruction.accept_edge]["conflict_free"],
         }
@@ -660,22 +661,50 @@ def run_case(case, verbose=False):
     return outcome, result
 
 
-def round_robin_case():
-    # Younger bank-0 reads take every other free bank-0 cycle, and none of it is a denial.
+def round_robin_case(collectors=2):
+    # Younger bank-0 reads take their turns at bank 0 ahead of A's, and none of them is a denial.
     instructions = [{"name": "A", "offer": 0, "sources": [["reg", 0], ["reg", 4], ["reg", 8]]}]
     for index in range(1, 13):
         instructions.append({"name": "B%d" % index, "offer": index,
                              "sources": [["reg", 8 + 4 * index]]})
     writebacks = [{"cycle": cycle, "addr": 400 + 4 * cycle}
                   for cycle in range(2, 22) if cycle % 3 != 1]
+    expect = {"A": {"accept": 1, "denials": 0}}
+    if collectors == 2:
+        expect = {"A": {"accept": 1, "complete": 17, "denials": 0}}
     return {
         "name": "round robin: write-backs take bank 0 in two of three cycles",
-        "collectors": 2,
+        "collectors": collectors,
         "policy": "round-robin",
         "instructions": instructions,
         "writebacks": writebacks,
-        "expect": {"A": {"accept": 1, "complete": 17, "denials": 0}},
+        "expect": expect,
     }
+
+
+def round_robin_wait_case(collectors=3):
+    # P leaves the bank-0 pointer just past collector 0, where A goes, so every read of A
+    # waits for a grant to each other collector. The block is idle again before A is offered.
+    start = 10
+    instructions = [{"name": "P", "offer": 0, "sources": [["reg", 60]]},
+                    {"name": "A", "offer": start, "sources": [["reg", 0], ["reg", 4], ["reg", 8]]}]
+    for index in range(1, 13):
+        instructions.append({"name": "B%d" % index, "offer": start + index,
+                             "sources": [["reg", 8 + 4 * index]]})
+    writebacks = [{"cycle": start + cycle, "addr": 400 + 4 * cycle}
+                  for cycle in range(2, 30) if cycle % 3 != 1]
+    case = {
+        "name": "round-robin wait: A behind every other collector at bank 0",
+        "collectors": collectors,
+        "policy": "round-robin",
+        "instructions": instructions,
+        "writebacks": writebacks,
+    }
+
+    # The testbench bound of 28 cycles holds for three collectors only
+    if collectors == 3:
+        case["expect"] = {"A": {"accept": start + 1, "wait": 28, "denials": 0}}
+    return case
 
 
 def compare_case(case, outcome):
@@ -784,12 +813,26 @@ def selftest(say):
         failures.append("functional check: %s" % error)
         say("functional check: FAIL")
     failures += directed_checks(say)
-    case = round_robin_case()
+    for collectors in (2, 3, 4):
+        case = round_robin_case(collectors)
+        outcome, _ = run_case(case)
+        problems = compare_case(case, outcome)
+        failures += ["round robin, %d collectors: %s" % (collectors, p) for p in problems]
+        say("round robin, %d collectors: A completes in cycle %d after %d denials, %s"
+            % (collectors, outcome["A"]["complete"], outcome["A"]["denials"],
+               "pass" if not problems else "FAIL"))
+
+    case = round_robin_wait_case(3)
     outcome, _ = run_case(case)
     problems = compare_case(case, outcome)
-    failures += ["round robin: %s" % p for p in problems]
-    say("round robin, 2 collectors: A completes in cycle %d after %d denials, %s"
-        % (outcome["A"]["complete"], outcome["A"]["denials"], "pass" if not problems else "FAIL"))
+    a = outcome["A"]
+    ahead = sum(row["complete"] < a["complete"] for name, row in outcome.items() if name.startswith("B"))
+    if not ahead:
+        problems.append("no younger instruction completes before A")
+    failures += ["round-robin wait, 3 collectors: %s" % p for p in problems]
+    say("round-robin wait, 3 collectors: A completes %d cycles after acceptance,"
+        " behind %d younger instructions, after %d denials, %s"
+        % (a["wait"], ahead, a["denials"], "pass" if not problems else "FAIL"))
 
     for collectors, policy in ((2, ROUND_ROBIN), (4, OLDEST)):
         try:
@@ -810,7 +853,8 @@ def main():
     parser.add_argument("--instructions", type=int, default=WORKLOAD_INSTRUCTIONS)
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--case", metavar="FILE")
-    parser.add_argument("--directed", choices=("r1", "starvation", "round-robin"))
+    parser.add_argument("--directed", choices=("r1", "starvation", "round-robin",
+                                               "round-robin-wait"))
     parser.add_argument("--trace", action="store_true")
     args = parser.parse_args()
 
@@ -831,7 +875,9 @@ def main():
         elif args.directed == "r1":
             case = dict(R1_CASE, collectors=args.collectors)
         elif args.directed == "round-robin":
-            case = round_robin_case()
+            case = round_robin_case(args.collectors)
+        elif args.directed == "round-robin-wait":
+            case = round_robin_wait_case(args.collectors)
         else:
             case = starvation_case(args.collectors)
         say("case: %s" % case.get("name", args.case))
@@ -841,9 +887,9 @@ def main():
             say("FAIL %s" % error)
             return 1
         for name, row in outcome.items():
-            say("  %-4s accept %3d  complete %3d  credit %3d  operands %3d  latency %2d"
+            say("  %-4s accept %3d  complete %3d  credit %3d  operands %3d  latency %2d  wait %2d"
                 "  denials %d  %s" % (name, row["accept"], row["complete"], row["credit"],
-                                      row["operands"], row["latency"], row["denials"],
+                                      row["operands"], row["latency"], row["wait"], row["denials"],
                                       "conflict-free" if row["conflict_free"] else ""))
         failures = compare_case(case, outcome)
         for failure in failures:

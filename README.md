@@ -73,7 +73,8 @@ What closed since run a0-route-4:
   shader reset): with three collectors and bank 0's pointer just past the
   oldest instruction's collector, that instruction completes 28 cycles
   after acceptance, the bound that the specification's pointer rule gives
-  and the Python model's figure for the same case. `make bench-selftest`
+  and the Python model's figure for the same stimulus (`--directed
+  round-robin-wait`, part of the model's self-test). `make bench-selftest`
   shows the check failing on a bound of 27.
 
 What is open, with its cause, is under Open items; `signoff/pending` is empty.
@@ -231,9 +232,9 @@ and of the ECO route retry (each is seen to fail on a bad input, kept in
   about nine hours, more than a working session.
 - B0 and release 1.0: see B0 ECO below.
 - The Murphi arbiter model runs with two collectors, not three, in two
-  separate runs. The Python model's `--directed round-robin` case ignores
-  `--collectors` and always runs two collectors; the three-collector figure
-  under Status came from a case file of the same sequence.
+  separate runs. The Python model's `--directed round-robin` case checks its
+  completion cycle only with two collectors; with three or four it checks
+  acceptance and denials.
 - Mutant 29 of sign-off's `mutants` check (`rtl/opc_reg_bank.sv` line 31,
   a bank's `enable` held at 1 while in reset) survived once, in a
   function sign-off of commit 61ba04c whose bench had a thirteenth run; in
