@@ -267,17 +267,54 @@ proc eco_route {channel drc_report} {
     set changed [eco_changed_nets]
     set torn [eco_tear_up [dict values $changed]]
 
-    # Tear up the nets whose pins lost their access point in an earlier run
+    # Tear up the nets whose pins lost their access point in an earlier run, with the signal nets of up to eight pins
+    # of the cells within 1 um of theirs
+    # On run a0-rebuild-1 three tries stopped in turn on neighbouring scan pins of one 2 um cluster, each after the
+    # last one's net had been torn up alone, so the cluster is routed again. Wider nets, such as scan enables, keep
+    # their wires.
     if {[file exists $drc_report.no_access]} {
         set file [open $drc_report.no_access]
+        set listed {}
         foreach name [lsort -unique [split [string trim [read $file]] \n]] {
             set net [$block findNet $name]
             if {$net ne "NULL"} {
-                incr torn [eco_tear_up [list $net]]
-                dict set changed $name $net
+                lappend listed $net
             }
         }
         close $file
+
+        set reach [ord::microns_to_dbu 1.0]
+        set boxes {}
+        foreach net $listed {
+            foreach iterm [$net getITerms] {
+                set box [[$iterm getInst] getBBox]
+                lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+        set neighbours {}
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            foreach near $boxes {
+                lassign $near x0 y0 x1 y1
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 8} {
+                        dict set neighbours [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+        foreach net $listed {
+            dict set neighbours [$net getName] $net
+        }
+        dict for {name net} $neighbours {
+            incr torn [eco_tear_up [list $net]]
+            dict set changed $name $net
+        }
+        clock_emit $channel "eco: [llength $listed] nets listed for pins without access point, [dict size $neighbours] torn up with their neighbours"
     }
 
     # Check that every net without wires has guides
