@@ -85,10 +85,15 @@ eco: $(STAGES)/3_place.odb
 	$(ORFS) route DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access
-	ECO_RETRY_LOG=$(LOGS)/5_4_eco.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access 3 \
-		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory eco-repair
 	$(MAKE) --no-print-directory eco-hold
 	$(MAKE) --no-print-directory eco-vt
+
+# Repair, legalize and route on the extraction, into 5_4_eco.odb
+# Run alone, it keeps the nets that earlier tries listed for pins without access point.
+eco-repair:
+	ECO_RETRY_LOG=$(LOGS)/5_4_eco.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access 3 \
+		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # Repair hold once more on the extraction of the ECO's routed database, into 5_4_eco_hold.odb
 eco-hold:
