@@ -61,6 +61,10 @@ set drivers [dict create]
 foreach iterm $before {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] eq "NULL" && [llength [$net getBTerms]] > 0} {
+        clock_emit $report "eco_vt: $pin is driven by port [[lindex [$net getBTerms] 0] getName], left to its input transition"
+        continue
+    }
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
         error "eco_vt: no driver for the slew violator $pin"
     }
@@ -86,6 +90,51 @@ dict for {name pin} $drivers {
     incr swapped
 }
 clock_emit $report "eco_vt: $swapped drivers swapped to SLVT"
+
+# List the combinational cells on the worst path of each setup miss at SS
+# Path ends die with the next timing update, so the names are read before any swap.
+proc setup_miss_cells {block margin} {
+    set cells [dict create]
+    foreach clock {clk_shader clk_fabric} {
+        foreach end [find_timing_paths -path_group $clock -scenes slow -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            foreach point [lrange [[$end path] pins] 1 end] {
+                if {[sta::is_clock $point]} break
+                if {[$point is_top_level_port] || [sta::pin_direction $point] ne "output"} continue
+                set inst [$block findInst [get_full_name [$point instance]]]
+                if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+                    dict set cells [$inst getName] 1
+                }
+            }
+        }
+    }
+    return [dict keys $cells]
+}
+
+# Swap the cells on the worst paths of setup misses at SS to SLVT, in up to three passes
+# On run a0-rebuild-1 the ECO's routed database missed setup at SS by up to 30.6 ps on three bank command paths from
+# the arbiter, which are chains of buffers across the block with hold slack to spare. Registers keep their flavour,
+# so that no hold path from them gets faster.
+set setup_margin 5.0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set cells [setup_miss_cells $block $setup_margin]
+    set changed 0
+    foreach name $cells {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} faster]} continue
+        set twin [[ord::get_db] findMaster $faster]
+        if {$twin eq "NULL" || ![same_layout $master $twin]} {
+            clock_emit $report "eco_vt: $name ([$master getName]) has no SLVT twin of the same layout, kept"
+            continue
+        }
+        replace_cell [get_cells $name] $faster
+        incr changed
+    }
+    clock_emit $report "eco_vt: setup pass $pass, [llength $cells] cells on the worst paths of misses under\
+        $setup_margin ps at SS, $changed swapped to SLVT"
+    if {$changed == 0} break
+}
 
 slack_report $report "after the Vt swap"
 hold_report $report "after the Vt swap"
