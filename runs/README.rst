@@ -225,3 +225,14 @@ one whose files the run used.
      - 0 router violations
      - not measured
      - `a0_rebuild_1.rst <a0_rebuild_1.rst>`_
+   * - a0-balance-1
+     - b40daa9 (placement of a0-rebuild-1)
+     - clock tree with the new balance and global route; stopped there by
+       plan
+     - +0.9 (global route repair, estimate)
+     - 0
+     - met at 10 ps margin by repair (global route, estimate)
+     - 0
+     - not run
+     - not measured
+     - `a0_balance_1.rst <a0_balance_1.rst>`_

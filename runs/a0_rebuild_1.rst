@@ -72,11 +72,61 @@ The detailed route took 163.3 minutes at 12 threads against run
 a0-route-4's 143.3 at 8, with up to three tree trials and a global-route
 trial beside it for its first two hours.
 
-What was not run
-----------------
+Post-route ECO
+--------------
 
-The run was stopped with the session during the post-route ECO's repair.
-The ECO's route, the hold pass, the Vt swap, the finish, the sign-off, the
-project's checks and B0 did not run, and no GDS or layout picture exists,
-so none is committed. Its figures are the flow's own estimates, not
-sign-off's.
+The run went on in the next session from the ECO's extraction, in the same
+build folder and at 12 threads, first with ``make final`` of commit
+e0451f7 (its ``eco`` step with three tries, then the rest).
+
+The ECO's repair was the same in every try: 16 clock buffers for 15 clock
+nets over 75 ps, 108 buffers in the clock paths of port registers, 35
+slew buffers and two upsized drivers, 460 cells added and no cell moved
+(largest move 0.000 um). Its route stopped each time in iteration 2 on a
+pin without access point (DRT-1231), and each try had torn up the nets
+that the tries before it named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Markers by iteration
+     - Stopped on
+     - Route time
+   * - 1
+     - 1,613, 64
+     - ``slice[1].u_slice.operand[103]/D``
+     - 44.5 min (38.4 GB)
+   * - 2
+     - 1,627, 64
+     - ``slice[1].u_slice.write_data[59]/SI``
+     - 36.4 min
+   * - 3
+     - 1,627, 64
+     - ``slice[1].u_slice.write_data[58]/SI``
+     - 32.5 min
+   * - 4 (``make eco-repair``, commit ba47a31)
+     - 1,833, 66, 32, 0
+     - converged
+     - 33.4 min (38.0 GB)
+
+The last two pins are the scan inputs of neighbouring registers in one
+row pair (x 152.2 um, y 200.9 and 201.4 um), and the markers after
+iteration 1 included shorts between the untouched scan nets of the
+registers beside them (``_05749_`` with ``_05750_``, ``_05751_`` with
+``_07712_``). Tearing up one named net at a time moved the stop to the
+next pin of the cluster. From commit 67f44f2 a listed net is torn up with
+every signal net of up to eight pins on the cells within 1 um of its own,
+255 nets for the three listed, and ``make eco-repair`` (commit ba47a31)
+runs the ECO again keeping the list. That route converged.
+
+On the ECO's own extraction after its route, its report read setup at SS
+of -76.2 ps at 11 endpoints (-32.5 ps at 3 before the ECO) and FF hold of
+-15.3 ps at 13 endpoints, which the hold pass then repairs. A probe of the
+worst paths found bank command registers (``command_address``) fed from
+the arbiter through chains of buffers across the block, and slot select
+registers fed from ``scan_mode``, which sign-off's modes hold constant.
+The Vt swap (commit ae9d27d) now also
+swaps the combinational cells on the worst path of each setup miss under
+5 ps at SS to SLVT. On a probe of the ECO's database it swapped 119 cells
+in one pass and setup at SS read +6.9 ps with FF hold unchanged.
