@@ -91,7 +91,7 @@ dict for {name pin} $drivers {
 }
 clock_emit $report "eco_vt: $swapped drivers swapped to SLVT"
 
-# List the combinational cells on the worst path of each setup miss at SS
+# List the combinational cells on the worst path of each setup miss at SS, with the output pin on that path
 # Path ends die with the next timing update, so the names are read before any swap.
 proc setup_miss_cells {block margin} {
     set cells [dict create]
@@ -103,26 +103,34 @@ proc setup_miss_cells {block margin} {
                 if {[$point is_top_level_port] || [sta::pin_direction $point] ne "output"} continue
                 set inst [$block findInst [get_full_name [$point instance]]]
                 if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
-                    dict set cells [$inst getName] 1
+                    dict set cells [$inst getName] [get_full_name $point]
                 }
             }
         }
     }
-    return [dict keys $cells]
+    return $cells
 }
 
 # Swap the cells on the worst paths of setup misses at SS to SLVT, in up to three passes
 # On run a0-rebuild-1 the ECO's routed database missed setup at SS by up to 30.6 ps on three bank command paths from
-# the arbiter, which are chains of buffers across the block with hold slack to spare. Registers keep their flavour,
-# so that no hold path from them gets faster.
-set setup_margin 5.0
+# the arbiter, which are chains of buffers across the block. Sign-off then read 10.3 ps less than the flow on a scan
+# input path (OCV derates on the clock paths), so the margin is 15 ps. Registers keep their flavour, and a cell whose
+# output has under 20 ps of hold slack is kept, so that no hold path gets short.
+set setup_margin 15.0
+set hold_guard 20.0
 for {set pass 1} {$pass <= 3} {incr pass} {
     set cells [setup_miss_cells $block $setup_margin]
     set changed 0
-    foreach name $cells {
+    set guarded 0
+    dict for {name pin} $cells {
         set inst [$block findInst $name]
         set master [$inst getMaster]
         if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} faster]} continue
+        set hold_slack [get_property [get_pins $pin] slack_min]
+        if {$hold_slack ne "" && $hold_slack < $hold_guard} {
+            incr guarded
+            continue
+        }
         set twin [[ord::get_db] findMaster $faster]
         if {$twin eq "NULL" || ![same_layout $master $twin]} {
             clock_emit $report "eco_vt: $name ([$master getName]) has no SLVT twin of the same layout, kept"
@@ -131,8 +139,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         replace_cell [get_cells $name] $faster
         incr changed
     }
-    clock_emit $report "eco_vt: setup pass $pass, [llength $cells] cells on the worst paths of misses under\
-        $setup_margin ps at SS, $changed swapped to SLVT"
+    clock_emit $report "eco_vt: setup pass $pass, [dict size $cells] cells on the worst paths of misses under\
+        $setup_margin ps at SS, $changed swapped to SLVT, $guarded kept for hold slack under $hold_guard ps"
     if {$changed == 0} break
 }
 
