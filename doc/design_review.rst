@@ -92,7 +92,8 @@ First round
      - sign-off timing, mode ``shift``, at SS, TT and FF on run a0-eco-7:
        setup and hold met (hold +5.4 ps at FF), as in ``func``; closed by
        run a0-eco-7, the signed-off run (met on run a0-eco-5 too; runs
-       a0-route-4 and a0-eco-6 were short by up to 4.4 and 8.6 ps at FF)
+       a0-route-4 and a0-eco-6 were short by up to 4.4 and 8.6 ps at FF);
+       met again on run a0-rebuild-1's second sign-off (hold +5.1 ps at FF)
    * - R9
      - West-edge pins were planned on vertical layers, on which a vertical
        edge cannot take them.
@@ -126,7 +127,11 @@ First round
        choice acts on the pending update, credit and dispatch schedule, and a
        read of a denied candidate is repeated.
      - placed timing at SS (arbiter to slice 3 command registers); sign-off
-       setup met on run a0-eco-7, the signed-off run (+19.3 ps at SS)
+       setup met on run a0-eco-7, the signed-off run (+19.3 ps at SS). On
+       run a0-rebuild-1 these paths were 30.6 ps short in the flow after the
+       post-route ECO; the Vt swap's setup step closed them and sign-off
+       read +19.7 ps at SS, on a path to
+       ``slice[3].u_slice.bank[1].u_bank.command_address[4]``
 
 Second round
 ------------

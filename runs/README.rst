@@ -215,15 +215,16 @@ one whose files the run used.
      - not measured
      - `a0_trial_tree_balance.rst <a0_trial_tree_balance.rst>`_
    * - a0-rebuild-1
-     - e0451f7
-     - ``make final`` from a clean clone: detailed route; stopped in the
-       post-route ECO
-     - -1.7 (global route, estimate)
-     - -3.1 (global route, estimate)
-     - +8.7 (global route, estimate)
+     - e0451f7 to detailed route; ECO stages ba47a31 and bdb8cd8
+     - ``make final`` from a clean clone, the post-route ECO (fourth try),
+       hold pass, Vt swap, finish, sign-off twice, own checks, hand-off
+       views
+     - +19.7 (sign-off, extracted)
      - 0
-     - 0 router violations
-     - not measured
+     - +5.1 (sign-off, extracted)
+     - 0
+     - 0 router violations; sign-off ``drc`` passed
+     - 10,635
      - `a0_rebuild_1.rst <a0_rebuild_1.rst>`_
    * - a0-balance-1
      - b40daa9 (placement of a0-rebuild-1)

@@ -9,7 +9,7 @@ buses. It is one flat block, `irwell_opc`, on ASAP7 at 1.0 GHz at the SS
 corner, with operand collectors, a bank arbiter, read and dispatch crossbars
 and a preload stream on an 800 MHz fabric clock.
 
-![Layout of run a0-eco-7](runs/images/a0_eco_7.png)
+![Layout of run a0-rebuild-1](runs/images/a0_rebuild_1.png)
 
 The documents are in `doc/`: the specification (the plan, with floorplan and
 clocking), the interface (every port, register and ordering rule), the
@@ -17,37 +17,45 @@ design review table and the models.
 
 ## Status
 
-**A0 is signed off: run a0-eco-7 gives `SIGNOFF PASS` for `irwell_opc`
-(28 checks passed). The project's own checks pass except clock skew over
-every sink (103.9 ps against 80 ps). B0 is not routed and not signed
-off. No release has been made.**
+**A0: run a0-rebuild-1 gives `SIGNOFF PASS` for `irwell_opc` on a database
+rebuilt from a clean clone (figures in `runs/signoff.csv`). The project's
+own checks fail on that database for clock insertion (381.4 ps against
+350 ps), skew over every sink (156.8 ps against 80 ps) and clock-net
+transition (100.0 ps against 75 ps), where run a0-eco-7 had 327.0, 103.9
+and 68.5 ps. B0 is not routed and not signed off. No release has been
+made.**
 
-Run a0-eco-7 (record `runs/a0_eco_7.rst`) is the post-route hold pass
-(`make eco-hold`, commit 0bf1c26) on run a0-eco-6's ECO database, then
-the Vt swap and the finish (`make eco-vt finish`) and `signoff run
-signoff/irwell_opc.toml --record` (figures in `runs/signoff.csv` at the
-commit that adds the record). Run a0-eco-6's ECO database is the
-post-route ECO (commit 5f8dac4) on run a0-route-4's routed database (flow
-at commit a42d999). These stages were run one by one on the same build
-folder. Its build folder, and with it every routed database, is gone, so
-B0 and the hand-off views need A0 built again.
+Run a0-rebuild-1 (record `runs/a0_rebuild_1.rst`) took placement, tree,
+global and detailed route from a clean clone of commit e0451f7 at 12
+threads (`make final`), and the post-route ECO, hold pass, Vt swap, finish
+and sign-off from the flow of commit bdb8cd8 in the same build folder. Its
+first sign-off (Vt swap of commit ae9d27d) failed only `slack`, by 0.18 ps
+at SS on one scan input path. The second (Vt swap with a 15 ps setup
+margin, commit bdb8cd8) passed. Three flow changes came from this run:
 
-Run a0-rebuild-1 (record `runs/a0_rebuild_1.rst`) is that rebuild: `make
-final` from a clean clone of commit e0451f7 at 12 threads, to be followed by
-the sign-off and B0. It routed with 0 violations (markers 34,969, 9,040,
-8,436, 582, 22, 0 over 163 min) and was stopped with the session during
-the post-route ECO, so it has no sign-off and no final database.
+- The ECO's route stopped three times on pins without access point, each
+  time on the next scan pin of one cluster. A listed net is now torn up
+  with the small nets of the cells within 1 um (commit 67f44f2), and
+  `make eco-repair` goes on from a stopped ECO (commit ba47a31). The
+  fourth route converged (1,833, 66, 32, 0 markers).
+- After the ECO, setup at SS was -76.2 ps in the flow's report (bank
+  command paths from the arbiter). The Vt swap now swaps the cells on the
+  worst path of each setup miss to SLVT (160 cells; SS setup +19.7 ps in
+  the flow, SLVT share 4.31%).
+- A slow pin driven by a port stopped the Vt swap with an error; it is
+  now reported and left (the clock port's input transition).
 
-Since run a0-eco-7, the flow's tree balance has changed (commit fb119ef,
-record `runs/a0_trial_tree_balance.rst`), to close the skew over every
-sink: a buffer ahead of each early clock gate moves its whole subtree, and
-early leaves are delayed in up to three passes. On run a0-rebuild-1's
-placement the tree step's spread at SS fell from 84.4 to 38.0 ps on
-estimated wires, with as many hold cells after global route (7,482 against
-7,500) and overflow 0. That tree has not been routed, so the extracted
-skew that the specification's 80 ps is checked against is not yet known,
-and `make signoff` at this commit builds a tree that no routed run has
-used.
+Run a0-eco-7 (record `runs/a0_eco_7.rst`, commit 0bf1c26), signed off
+before on run a0-route-4's database, stays in the table below where its
+figures differ. Its build folder was lost with the machine.
+
+Run a0-balance-1 (record `runs/a0_balance_1.rst`) took the new tree
+balance of commit fb119ef through the tree and global route on run
+a0-rebuild-1's placement: the tree step spreads 38.0 ps at SS on estimated
+wires (84.4 ps with the balance that run a0-rebuild-1 routed), with as
+many hold cells after global route and overflow 0. It was stopped there
+by plan, so the extracted skew of that tree is not known, and `make
+signoff` at this commit builds a tree that no routed run has used.
 
 What closed since run a0-route-4:
 
@@ -83,30 +91,32 @@ Figures below name their run and the commit whose files it used.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-eco-7 sign-off `bench` | met |
-| Latency without bank conflicts | at most 7 cycles | 7 | a0-eco-7 sign-off `bench` | met |
-| Bench, coverage, mutants, gate-level simulation | pass | pass | a0-eco-7 sign-off | met |
-| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-eco-7 sign-off | met |
-| Cells | at most 110,000 planned | 39,777 synthesized (buffers and ties aside) | a0-eco-7 sign-off | met |
-| Utilization and aspect | 46%, 1.6:1 | 50.03% routed; 1.600 | a0-eco-7 own checks, 0bf1c26 | met |
-| Setup, every mode and corner | not negative | +19.3 ps (func, SS); TT +231.6, FF +294.5; shift +4,635.6 at SS; TNS 0 | a0-eco-7 sign-off | met |
-| Hold, every mode and corner | not negative | +5.4 ps at FF, +7.2 ps at TT, +12.4 ps at SS, both modes | a0-eco-7 sign-off | met |
-| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 327.0 ps and 103.9 ps at SS (extracted, from the port); the new balance spreads 38.0 ps on estimates after the tree step | a0-eco-7 own check, 0bf1c26; a0-trial-tree-balance (gates2, fb119ef) | skew open |
-| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 46.7 ps at SS, 40.9 ps at TT, 38.3 ps at FF | a0-eco-7 sign-off | met |
-| SLVT share | at most 35% of cells | 3.96% | a0-eco-7 own check | met |
-| Hold buffers | under 10% of cell area | 8.03% | a0-eco-7 own check | met |
-| Maximum transition | 100 ps | 93.5 ps at SS (`clkbuf_regs_0_clk_shader/A`), none over | a0-eco-7 sign-off | met |
-| Clock-net transition, every corner | at most 75 ps | 68.5 ps (extracted, own check); clock pins at TT 47.5 ps against sign-off's 60 ps | a0-eco-7 own check and sign-off | met |
-| Static IR drop | at most 3% per rail | 2.32% on VDD (16.3 mV), 1.95% on VSS (13.6 mV), at the 28 bump points of each rail | a0-eco-7 sign-off | met |
-| DRC | clean | no marker beyond the rules that stock blocks break | a0-eco-7 sign-off | met |
-| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-eco-7 own check | met |
-| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-eco-7 own check | met |
-| B0 ECO allowance | at most 4% of A0's instances | 0.125% estimated on run a0-eco-7 (0 hold endpoints, 680 slow data nets); b0-preroute-4 on run a0-eco-6 added 528 (0.77%) before its route | a0-eco-7 own check, 0bf1c26; doc/eco_b0.rst | met as an estimate |
+| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-rebuild-1 sign-off `bench` | met |
+| Latency without bank conflicts | at most 7 cycles | 7 | a0-rebuild-1 sign-off `bench` | met |
+| Bench, coverage, mutants, gate-level simulation | pass | pass (mutants 13, 15, 29 set aside by rule) | a0-rebuild-1 sign-off | met |
+| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-rebuild-1 sign-off | met |
+| Cells | at most 110,000 planned | 39,777 synthesized (buffers and ties aside); 68,808 placed | a0-rebuild-1 sign-off | met |
+| Utilization and aspect | 46%, 1.6:1 | 50.03% routed; 1.600 | a0-rebuild-1 own checks | met |
+| Setup, every mode and corner | not negative | +19.7 ps (func, SS); TT +159.3, FF +223.2; shift +4,542.4 at SS; TNS 0 | a0-rebuild-1 sign-off | met |
+| Hold, every mode and corner | not negative | +5.1 ps at FF, +7.0 ps at TT, +9.6 ps at SS, both modes | a0-rebuild-1 sign-off | met |
+| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 381.4 ps and 156.8 ps at SS (extracted, from the port); run a0-eco-7 327.0 and 103.9 ps; the new balance spreads 38.0 ps on estimates after the tree step | a0-rebuild-1 own check; a0-balance-1 | open |
+| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 38.2 ps at SS, 31.8 ps at TT, 28.6 ps at FF | a0-rebuild-1 sign-off | met |
+| SLVT share | at most 35% of cells | 4.31% | a0-rebuild-1 own check | met |
+| Hold buffers | under 10% of cell area | 7.4% | a0-rebuild-1 own check | met |
+| Maximum transition | 100 ps | 99.96 ps at SS (`clkeco_8/A`), none over | a0-rebuild-1 sign-off | met |
+| Clock-net transition, every corner | at most 75 ps | 100.0 ps at SS, 93.4 at TT, 91.0 at FF (`clkeco_8/A`, extracted, own check); clock pins at TT 47.7 ps against sign-off's 60 ps; run a0-eco-7 68.5 ps | a0-rebuild-1 own check and sign-off | open |
+| Static IR drop | at most 3% per rail | 2.35% on VDD (16.4 mV), 1.95% on VSS (13.7 mV), at the 28 bump points of each rail | a0-rebuild-1 sign-off | met |
+| DRC | clean | no marker beyond the rules that stock blocks break | a0-rebuild-1 sign-off | met |
+| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-rebuild-1 own check | met |
+| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-rebuild-1 own check | met |
+| B0 ECO allowance | at most 4% of A0's instances | 0.112% estimated on run a0-rebuild-1 (0 hold endpoints, 665 slow data nets); B0's repair on its first final database added 532 instances before its route | a0-rebuild-1 own check; doc/eco_b0.rst | met as an estimate |
 
 Sign-off's `electrical` check holds clock pins to 100 ps, as its report
 shows (`limit 0.100000` on `clkbuf_*` pins), not to the SDC's
 `-clock_path` 75 ps; the 75 ps figure is the project's own clock-tree
-check.
+check. Power at sign-off was 128.9 mW. The A0 hand-off views of run
+a0-rebuild-1 (`make handoff REV=a0`) were built and read back: 11 of 11
+checks passed.
 
 ## RTL freeze
 
@@ -214,24 +224,35 @@ and of the ECO route retry (each is seen to fail on a bad input, kept in
 
 ## Open items
 
-- Clock skew over every sink against 80 ps (project's check, extracted):
-  103.9 ps at SS on run a0-eco-7. The macro tree reaches the 65 clock gates
-  up to 110 ps apart while each gate's subtree stays within about 10 ps;
-  the balance of commit fb119ef delays the early gates and leaves, and
-  spreads 38.0 ps on estimates after the tree step, but no routed run has
-  used it yet (`runs/a0_trial_tree_balance.rst`).
-- The ECO's first route attempt often stops on DRT-1231 on a pin without
-  access point (`net49448` on runs a0-eco-3 and a0-eco-5, a moved
-  register's net on run a0-eco-6); each retry costs 12 to 35 minutes. The
-  hold pass routes only its own nets, but its router still takes about
-  30 minutes over the whole block.
+- Clock insertion, skew over every sink and clock-net transition (project's
+  check, extracted, SS): 381.4, 156.8 and 100.0 ps on run a0-rebuild-1
+  against 350, 80 and 75 ps. The latest sink is a slice 3 bank command
+  register (381.4 ps) and the earliest a port register that the ECO's
+  port-register step brought forward (224.6 ps); the slow clock pin is
+  `clkeco_8/A`, the input of a buffer that the ECO's clock-net repair put
+  in, which the Vt swap leaves to the tree. Run a0-eco-7, on run a0-route-4's
+  tree from the same scripts at 8 threads, had 327.0, 103.9 and 68.5 ps.
+  The balance of commit fb119ef spreads 38.0 ps on estimates after the
+  tree step (run a0-balance-1) but has not been routed.
+- The ECO's route still stops on pins without access point (DRT-1231), on
+  nets it did not change; each retry reruns the repair and costs 33 to 45
+  minutes. The neighbour tear-up of commit 67f44f2 got run a0-rebuild-1's
+  fourth try through, but it has been used by one run only.
 - `make signoff` has not been run as one command from a clean checkout.
   Run a0-rebuild-1 takes its steps from a clean clone of commit e0451f7 at
   12 threads: synthesis to placement took 42 min, the tree 15, global
   route and its repair 109 and the detailed route 163, so the ECO stages,
   the finish, both sign-offs and B0 would bring one `make signoff` to
-  about nine hours, more than a working session.
-- B0 and release 1.0: see B0 ECO below.
+  about nine hours, more than a working session. The stages after it took
+  40 min for the converging ECO try (three failed tries before it, 2.2
+  hours), 40 min for the hold pass, 3 min for the Vt swap, 17 min for the
+  finish and about 45 min for the sign-off.
+- B0 and release 1.0: see B0 ECO below. B0 was started on run
+  a0-rebuild-1's first final database and stopped at its detailed route
+  (repair: 532 instances added, 632 resized, no unchanged cell moved,
+  largest move 1.458 um), because the A0 database changed after the first
+  sign-off and the route could not share memory with A0's second
+  sign-off.
 - The Murphi arbiter model runs with two collectors, not three, in two
   separate runs. The Python model's `--directed round-robin` case checks its
   completion cycle only with two collectors; with three or four it checks
