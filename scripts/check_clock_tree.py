@@ -20,6 +20,7 @@ SCRIPT = Path(__file__).resolve().parent / "clock_tree.tcl"
 RESULT = re.compile(r"^clock_tree: result (\S+) (\S+) flops (\d+) macros (\d+) unreached (\d+) "
                     r"root_loads (\d+) insertion (\S+) earliest (\S+) skew (\S+)$", re.M)
 TRANSITION = re.compile(r"^clock_tree: transition (\S+) pins (\d+) worst (\S+) at (\S*)$", re.M)
+SLOW_PIN = re.compile(r"^clock_tree: slow clock pin (\S+) (\S+) (\S+)$", re.M)
 
 
 def main():
@@ -65,7 +66,12 @@ def main():
                                                   "insertion_ps": float(insertion),
                                                   "earliest_ps": float(earliest), "skew_ps": float(skew)}
             for found_corner, pins, worst, pin in TRANSITION.findall(text):
-                transitions[found_corner] = {"pins": int(pins), "worst_ps": float(worst), "pin": pin}
+                transitions[found_corner] = {"pins": int(pins), "worst_ps": float(worst), "pin": pin,
+                                             "over_limit": {}}
+            for found_corner, pin, slew in SLOW_PIN.findall(text):
+                if found_corner not in transitions:
+                    raise CheckError(f"a slow clock pin at the {found_corner} corner before its summary (log {log})")
+                transitions[found_corner]["over_limit"][pin] = float(slew)
         for corner in CORNERS:
             for clock in ("clk_shader", "clk_fabric"):
                 if (clock, corner) not in figures:
@@ -101,7 +107,8 @@ def main():
         # Judge the clock-net transition at every corner
         for corner in CORNERS:
             figure = transitions[corner]
-            say(KEYS[2], f"{corner:8s} {figure['pins']} clock pins, worst {figure['worst_ps']:.1f} ps at {figure['pin']}")
+            say(KEYS[2], f"{corner:8s} {figure['pins']} clock pins, worst {figure['worst_ps']:.1f} ps at {figure['pin']}, "
+                         f"{len(figure['over_limit'])} over {TRANSITION_LIMIT_PS:.0f} ps")
         transition = max(figure["worst_ps"] for figure in transitions.values())
         transition_ok = transition <= TRANSITION_LIMIT_PS
         write_result(args.out, KEYS[2], round(transition, 1), TRANSITION_LIMIT_PS, transition_ok,

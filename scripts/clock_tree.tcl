@@ -76,7 +76,7 @@ foreach clock {clk_shader clk_fabric} {
 
 # Measure the worst transition on the clock network
 # The network is walked from the clock ports through buffers, inverters and clock gates, and every input on it
-# counts, register and SRAM clock pins included, against the SDC's 75 ps on clock paths.
+# counts, register and SRAM clock pins included, against the SDC's 75 ps on clock paths. Each pin over it is listed.
 set worst_slew 0.0
 set worst_slew_pin ""
 set clock_pins 0
@@ -95,15 +95,22 @@ while {[llength $pending] > 0} {
         set inst [$iterm getInst]
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
         incr clock_pins
+        set pin_slew 0.0
         foreach property {slew_max_rise slew_max_fall} {
             set slew [get_property $pin $property]
             if {![string is double -strict $slew]} {
                 error "clock_tree: no $property at [get_full_name $pin]"
             }
+            if {$slew > $pin_slew} {
+                set pin_slew $slew
+            }
             if {$slew > $worst_slew} {
                 set worst_slew $slew
                 set worst_slew_pin [get_full_name $pin]
             }
+        }
+        if {$pin_slew > 75.0} {
+            puts [format "clock_tree: slow clock pin %s %s %.2f" $::env(CHECK_CORNER) [get_full_name $pin] $pin_slew]
         }
         if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
