@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts cts-trial grt route eco eco-hold eco-vt eco-retry-selftest final finish signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
+.PHONY: synth floorplan place cts cts-trial grt route eco eco-hold eco-clock eco-vt eco-retry-selftest final finish signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
 
 # Flow stages
 
@@ -87,6 +87,7 @@ eco: $(STAGES)/3_place.odb
 	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access
 	$(MAKE) --no-print-directory eco-repair
 	$(MAKE) --no-print-directory eco-hold
+	$(MAKE) --no-print-directory eco-clock
 	$(MAKE) --no-print-directory eco-vt
 
 # Repair, legalize and route on the extraction, into 5_4_eco.odb
@@ -101,7 +102,13 @@ eco-hold:
 	ECO_RETRY_LOG=$(LOGS)/5_4_eco_hold.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_hold_drc.rpt.no_access 3 \
 		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 
-# Swap to SLVT the drivers of data pins that the hold pass's routed wires still drive over their limit, into 5_5_eco_vt.odb
+# Repair the clock nets still over 75 ps on the extraction of the hold pass's routed database, into 5_4_eco_clock.odb
+eco-clock:
+	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_clock_drc.rpt.no_access
+	ECO_RETRY_LOG=$(LOGS)/5_4_eco_clock.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_clock_drc.rpt.no_access 3 \
+		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
+
+# Swap to SLVT the drivers of data pins that the clock pass's routed wires still drive over their limit, into 5_5_eco_vt.odb
 eco-vt:
 	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt
 

@@ -200,6 +200,95 @@ proc clock_group_centre {group} {
 }
 
 
+# Read a pin's worst slew, rising or falling, in the SDC's unit (ps)
+proc pin_slew {pin} {
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {![string is double -strict $slew]} {
+            error "eco: no $property at [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, $slew)}]
+    }
+    return $worst
+}
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Repair the clock nets over 75 ps, and return how many there were
+# The tree was sized on placement estimates, and global routing made some of its nets long: on run a0-route-4 seven
+# nets drove pins at 91 to 123 ps at SS, of 150 to 280 um of wire on M5 to M7, or of 77 um on M2 and M3. The slow
+# loads of such a net are grouped, each group within 40 um. A group whose centre lies 10 um or more from the driver
+# gets a buffer halfway to it, which drives that group alone, so that each half carries half the wire; the changed
+# net is routed again from the global route, which keeps clock nets on M5 and above. A group nearer than that gets
+# the largest driver. The property is in the SDC's unit (ps). The buffers are named clk<prefix>_N and their nets
+# clknet_<prefix>_N.
+proc clock_net_repair {channel prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+    set clock_limit 75.0
+    set slow_load 70.0
+    set clock_upsized 0
+    set clock_buffers 0
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set worst 0.0
+        set slow {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set slew [pin_slew [iterm_pin $iterm]]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > $slow_load} {
+                lappend slow $iterm
+            }
+        }
+        if {$worst > $clock_limit} {
+            lappend slow_nets [list $net $worst $slow]
+        }
+    }
+    foreach item $slow_nets {
+        lassign $item net worst slow
+        set driver [[$net getFirstOutput] getInst]
+        lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
+        set upsize 0
+        set groups [clock_load_groups $slow $from_x $from_y [expr {40 * $dbu}]]
+        foreach group $groups {
+            lassign [clock_group_centre $group] to_x to_y
+            set distance [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
+            if {$distance < 10.0} {
+                set upsize 1
+                continue
+            }
+            set name "clk${prefix}_$clock_buffers"
+            set buffer [odb::dbInst_create $block $clock_master $name]
+            $buffer setSourceType TIMING
+            $buffer setLocation [expr {int(($from_x + $to_x) / 2)}] [expr {int(($from_y + $to_y) / 2)}]
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block "clknet_${prefix}_$clock_buffers"]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr clock_buffers
+            clock_emit $channel [format "eco: %s at %.1f ps, %d slow loads %.1f um away behind %s" [$net getName] $worst \
+                [llength $group] $distance $name]
+        }
+        if {$upsize && [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_SL" && [string match BUFx* [[$driver getMaster] getName]]} {
+            replace_cell [get_cells [$driver getName]] BUFx24_ASAP7_75t_SL
+            incr clock_upsized
+            clock_emit $channel [format "eco: %s at %.1f ps, %s upsized to BUFx24" [$net getName] $worst [$driver getName]]
+        }
+    }
+    clock_emit $channel "eco: [llength $slow_nets] clock nets over $clock_limit ps, $clock_buffers buffers added, $clock_upsized drivers upsized"
+    return [llength $slow_nets]
+}
+
 # List the pins over their transition limit as database iterms
 # The timer names an instance as written in the netlist, and the database escapes its brackets.
 proc slew_violator_iterms {} {

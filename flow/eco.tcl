@@ -107,17 +107,6 @@ proc gate_registers_below {net} {
     }
     return $out
 }
-proc pin_slew {pin} {
-    set worst 0.0
-    foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property $pin $property]
-        if {![string is double -strict $slew]} {
-            error "eco: no $property at [get_full_name $pin]"
-        }
-        set worst [expr {max($worst, $slew)}]
-    }
-    return $worst
-}
 # Read a net's worst slew at its loads
 proc net_slew {net} {
     set worst 0.0
@@ -285,74 +274,8 @@ proc port_skew_repair {channel port_regs port_means first} {
 set moved [port_skew_repair $report $port_regs $port_means 0]
 clock_emit $report "eco: $moved buffers put in the clock paths of port registers"
 
-# Repair the clock nets over 75 ps on the extracted wires
-# The tree was sized on placement estimates, and global routing made some of its nets long: on run a0-route-4 seven
-# nets drove pins at 91 to 123 ps at SS, of 150 to 280 um of wire on M5 to M7, or of 77 um on M2 and M3. The slow
-# loads of such a net are grouped, each group within 40 um. A group whose centre lies 10 um or more from the driver
-# gets a buffer halfway to it, which drives that group alone, so that each half carries half the wire; the changed
-# net is routed again from the global route, which keeps clock nets on M5 and above. A group nearer than that gets
-# the largest driver. The property is in the SDC's unit (ps).
-proc iterm_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-set clock_limit 75.0
-set slow_load 70.0
-set clock_upsized 0
-set clock_buffers 0
-set slow_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
-    set worst 0.0
-    set slow {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set slew [pin_slew [iterm_pin $iterm]]
-        set worst [expr {max($worst, $slew)}]
-        if {$slew > $slow_load} {
-            lappend slow $iterm
-        }
-    }
-    if {$worst > $clock_limit} {
-        lappend slow_nets [list $net $worst $slow]
-    }
-}
-foreach item $slow_nets {
-    lassign $item net worst slow
-    set driver [[$net getFirstOutput] getInst]
-    lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
-    set upsize 0
-    set groups [clock_load_groups $slow $from_x $from_y [expr {40 * $dbu}]]
-    foreach group $groups {
-        lassign [clock_group_centre $group] to_x to_y
-        set distance [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / $dbu}]
-        if {$distance < 10.0} {
-            set upsize 1
-            continue
-        }
-        set name "clkeco_$clock_buffers"
-        set buffer [odb::dbInst_create $block $clock_master $name]
-        $buffer setSourceType TIMING
-        $buffer setLocation [expr {int(($from_x + $to_x) / 2)}] [expr {int(($from_y + $to_y) / 2)}]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block "clknet_eco_$clock_buffers"]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        incr clock_buffers
-        clock_emit $report [format "eco: %s at %.1f ps, %d slow loads %.1f um away behind %s" [$net getName] $worst \
-            [llength $group] $distance $name]
-    }
-    if {$upsize && [[$driver getMaster] getName] ne "BUFx24_ASAP7_75t_SL" && [string match BUFx* [[$driver getMaster] getName]]} {
-        replace_cell [get_cells [$driver getName]] BUFx24_ASAP7_75t_SL
-        incr clock_upsized
-        clock_emit $report [format "eco: %s at %.1f ps, %s upsized to BUFx24" [$net getName] $worst [$driver getName]]
-    }
-}
-clock_emit $report "eco: [llength $slow_nets] clock nets over $clock_limit ps, $clock_buffers buffers added, $clock_upsized drivers upsized"
+# Repair the clock nets over 75 ps on the extracted wires (clock_net_repair in flow/clock_report.tcl)
+clock_net_repair $report eco
 
 # Time the edited clock nets on estimates, and every other net on the extraction
 # The resizer works only on parasitics that are current. The new and split nets keep the estimate, and every net

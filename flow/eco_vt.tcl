@@ -6,14 +6,14 @@
 # extraction, which read 98.2 ps at wire49981/A on that run.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
+load_design 5_4_eco_clock.odb 5_4_eco_clock.sdc
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(IRWELL_SDC)
 set_propagated_clock [all_clocks]
-set spef $::env(OBJECTS_DIR)/5_4_eco_hold.spef
+set spef $::env(OBJECTS_DIR)/5_4_eco_clock.spef
 if {![file exists $spef]} {
     error "eco_vt: $spef is missing"
 }

@@ -1,0 +1,96 @@
+# Irwell-OPC post-route clock-net pass
+# The ECO's clock steps add buffers on placement estimates, and the routed wires to them can be far longer than the
+# straight line. On run a0-rebuild-1 five clock pins were over 75 ps at SS after the ECO, every one the input of a
+# buffer that the ECO had added: clkeco_8/A at 99.96 ps, and the inputs of four buffers of the port-register chains
+# (clkport_62/A at 91.2 ps on about 110 um of wire for a 56 um straight line, and three at 77 ps). This pass repairs
+# the clock nets once more on the extraction of the hold pass's routed database, as the ECO does, and routes the new
+# buffers. Their names start clkfix_, so that they differ from the ECO's. A database without a slow clock net is
+# written unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
+source [file join [file dirname [info script]] eco_route.tcl]
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(IRWELL_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The hold pass writes this SPEF from its routed database after writing the database, so the two match
+set spef $::env(OBJECTS_DIR)/5_4_eco_hold.spef
+if {![file exists $spef]} {
+    error "eco_clock: $spef is missing"
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+set report [open $::env(REPORTS_DIR)/5_4_eco_clock.txt w]
+
+# List the clock pins over 75 ps at either corner
+proc clock_slow_pins {channel label} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set slew [pin_slew [iterm_pin $iterm]]
+            if {$slew > 75.0} {
+                clock_emit $channel [format "eco_clock: %s %s/%s %.2f ps on %s" $label [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] $slew [$net getName]]
+                incr count
+            }
+        }
+    }
+    clock_emit $channel "eco_clock: $count clock pins over 75 ps $label"
+    return $count
+}
+slack_report $report "before the clock pass"
+hold_report $report "before the clock pass"
+set slow_before [clock_slow_pins $report "before the clock pass"]
+
+eco_snapshot
+clock_net_repair $report fix
+
+# Route the new buffers, or keep the database as it is when there were none
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    switch [eco_kind $inst] {
+        added { incr added }
+        resized { incr resized }
+    }
+}
+clock_emit $report "eco_clock: $added cells added and $resized resized by the clock pass"
+if {$added + $resized > 0} {
+    # Time the new clock nets on estimates and every other net on the extraction, and repair hold on the sinks
+    # behind the new buffers
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
+    eco_place $report
+
+    # Stop before the route when asked, keeping the placed edits
+    if {[info exists ::env(IRWELL_ECO_STOP)] && $::env(IRWELL_ECO_STOP) eq "route"} {
+        write_db $::env(IRWELL_ECO_PLACED)
+        clock_emit $report "eco_clock: stopped before the route, placed database $::env(IRWELL_ECO_PLACED)"
+        close $report
+        exit
+    }
+    eco_route $report $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt
+} else {
+    global_route -end_incremental
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_clock.sdc
+
+# Report on the new wires
+eco_extract $::env(OBJECTS_DIR)/5_4_eco_clock.spef
+slack_report $report "after the clock pass"
+hold_report $report "after the clock pass"
+clock_slow_pins $report "after the clock pass"
+repair_count $report
+close $report
