@@ -30,11 +30,21 @@ $(B0_A0)/6_final.odb: $(wildcard $(STAGES)/6_final.odb)
 	cp $(WORK_HOME)/floorplan.mk $(WORK_HOME)/floorplan.tcl $(B0_HOME)/
 
 # Repair and legalize on A0's extracted wires, then route the changed nets
-$(B0_STAGES)/6_1_fill.odb: $(B0_A0)/6_final.odb flow/b0_eco.tcl flow/eco_route.tcl \
+$(B0_STAGES)/b0_eco.odb: $(B0_A0)/6_final.odb flow/b0_eco.tcl flow/eco_route.tcl \
 		$(wildcard constraints/*.sdc constraints/b0/*.sdc)
 	ECO_RETRY_LOG=$(B0_HOME)/logs/asap7/irwell_opc/base/b0_eco.log sh scripts/eco_retry.sh $(B0_REPORTS)/b0_route_drc.rpt.no_access 3 \
 		$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b0_eco.tcl RUN_LOG_NAME_STEM=b0_eco $(B0_SETTINGS) \
 		B0_REPORT=$(B0_REPORTS)/b0_eco.txt
+
+# Extract the routed ECO, then swap to SLVT the drivers of data pins within 5 ps of 75 ps and the cells on the worst
+# paths of setup misses at SS, with B0's constraints, as A0's Vt swap does at 100 ps
+# On run b0-route-2 the route left 102 data pins over 75 ps at SS and setup at -3.2 ps: the repair had timed its new
+# nets on placement estimates with a 2 ps margin.
+$(B0_STAGES)/6_1_fill.odb: $(B0_STAGES)/b0_eco.odb flow/eco_vt.tcl flow/eco_extract.tcl
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=b0_extract IRWELL_EXTRACT_FROM=b0_eco
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=b0_vt IRWELL_VT_FROM=b0_eco \
+		IRWELL_VT_TO=6_1_fill IRWELL_VT_LIMIT=75 IRWELL_SDC=$(CURDIR)/constraints/b0/irwell_opc.sdc
+	cp $(B0_STAGES)/6_1_fill.sdc $(B0_STAGES)/6_final.sdc
 
 # Write the final database, DEF, Verilog and SPEF, then merge the GDS, as the flow's finish does
 $(B0_STAGES)/6_final.gds: $(B0_STAGES)/6_1_fill.odb

@@ -300,9 +300,8 @@ if {[info exists ::env(B0_STOP)] && $::env(B0_STOP) eq "route"} {
     exit
 }
 
-# Route the changed nets and write the filled database for the final steps
+# Route the changed nets and write the filled database for the Vt swap on its extraction
 eco_route $report $::env(REPORTS_DIR)/b0_route_drc.rpt
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/b0_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/b0_eco.odb
 close $report

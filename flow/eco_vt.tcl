@@ -5,22 +5,34 @@
 # of its driver before the route found no room within 1 um and was undone. The 5 ps cover sign-off's own
 # extraction, which read 98.2 ps at wire49981/A on that run.
 
+# The B0 ECO runs the same pass on its routed database, with B0's constraints and its 75 ps limit: IRWELL_VT_FROM,
+# IRWELL_VT_SPEF, IRWELL_VT_TO, IRWELL_VT_LIMIT and IRWELL_VT_REPORT name its stages, limit (ps) and report.
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_clock.odb 5_4_eco_clock.sdc
+proc vt_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set vt_from [vt_setting IRWELL_VT_FROM 5_4_eco_clock]
+set vt_to [vt_setting IRWELL_VT_TO 5_5_eco_vt]
+set vt_limit [vt_setting IRWELL_VT_LIMIT 100]
+load_design $vt_from.odb $vt_from.sdc
 source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(IRWELL_SDC)
 set_propagated_clock [all_clocks]
-set spef $::env(OBJECTS_DIR)/5_4_eco_clock.spef
+set spef [vt_setting IRWELL_VT_SPEF $::env(OBJECTS_DIR)/$vt_from.spef]
 if {![file exists $spef]} {
     error "eco_vt: $spef is missing"
 }
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
-set report [open $::env(REPORTS_DIR)/5_5_eco_vt.txt w]
+set report [open [vt_setting IRWELL_VT_REPORT $::env(REPORTS_DIR)/$vt_to.txt] w]
 
 # Check that two masters share their layout: size, and every pin's shapes
 proc same_layout {from to} {
@@ -52,10 +64,10 @@ proc same_layout {from to} {
 }
 
 # The limit is lowered by the margin for the search only
-set_max_transition 95 [current_design]
+set_max_transition [expr {$vt_limit - 5}] [current_design]
 set before [slew_violator_iterms]
-set_max_transition 100 [current_design]
-clock_emit $report "eco_vt: [llength $before] pins within 5 ps of their limit or over it on the ECO's routed wires"
+set_max_transition $vt_limit [current_design]
+clock_emit $report "eco_vt: [llength $before] pins within 5 ps of their $vt_limit ps limit or over it on the ECO's routed wires"
 set swapped 0
 set drivers [dict create]
 foreach iterm $before {
@@ -151,6 +163,6 @@ clock_emit $report "eco_vt: [llength $after] pins over their limit after the Vt 
 foreach iterm $after {
     clock_emit $report "eco_vt: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] over its limit"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_vt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_vt.sdc
+orfs_write_db $::env(RESULTS_DIR)/$vt_to.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$vt_to.sdc
 close $report
