@@ -297,6 +297,11 @@ proc slew_violator_iterms {} {
     set iterms {}
     foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
         set slash [string last / $pin]
+        # A port's own slew comes from the driver that the SDC gives it, outside the block
+        if {$slash < 0 && [$block findBTerm $pin] ne "NULL"} {
+            puts "slew violator at port $pin, driven from outside the block, left"
+            continue
+        }
         set name [string range $pin 0 [expr {$slash - 1}]]
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
