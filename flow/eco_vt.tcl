@@ -97,6 +97,14 @@ dict for {name pin} $drivers {
     if {$twin eq "NULL" || ![same_layout $master $twin]} {
         error "eco_vt: $faster is missing or differs in layout from [$master getName]"
     }
+    # A faster driver shortens every hold path through it: on run b0-route-2, 529 such swaps left two hold misses
+    # of -1.0 ps at FF. A driver whose output has under 5 ps of hold slack is kept.
+    set output_pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set hold_slack [get_property [lindex $output_pins 0] slack_min]
+    if {$hold_slack ne "" && $hold_slack < 5.0} {
+        clock_emit $report [format "eco_vt: %s drives %s and has %.1f ps of hold slack, kept" $name $pin $hold_slack]
+        continue
+    }
     replace_cell [get_cells $name] $faster
     clock_emit $report "eco_vt: $name [$master getName] to $faster for $pin"
     incr swapped
