@@ -84,15 +84,26 @@ RTL, scripts and database are never written. The stage works under
 #. ``flow/b0_eco.tcl`` repairs the block on A0's extraction, read for the
    slow and the fast corner, with placement estimates for the nets it makes.
    It then legalizes and routes the changed nets through
-   ``flow/eco_route.tcl`` and writes ``6_1_fill.odb``. That route is the
+   ``flow/eco_route.tcl`` and writes ``b0_eco.odb``. That route is the
    one of A0's post-route ECO: it takes the tree's non-default rules off
    before the router starts (runs a0-eco-4 and a0-eco-5 converged so), and
    runs again, up to three times, while the router stops on a pin without
    access point.
+#. ``flow/eco_extract.tcl`` extracts the routed ECO in a session of its own,
+   and ``flow/eco_vt.tcl``, A0's post-route Vt swap, reads that extraction
+   with B0's constraints and a 75 ps limit: the drivers of data pins within
+   5 ps of 75 ps get the same cell in SLVT, and so do the combinational
+   cells on the worst path of each setup miss under 15 ps at SS, unless
+   their output has under 20 ps of hold slack. Clock nets are left as they
+   are. The result is ``6_1_fill.odb``. The two flavours share their layout,
+   so no wire changes. On run b0-route-2 the route alone left 102 data pins
+   over 75 ps and setup at -3.2 ps at SS, because the repair times its new
+   nets on placement estimates with a 2 ps margin.
 #. The flow's own final steps write ``6_final.odb``, ``.def``, ``.v`` and
    ``.spef``, and merge ``6_final.gds``, all in
    ``build/b0/results/asap7/irwell_opc/base``. The ECO's report is
-   ``build/b0/reports/asap7/irwell_opc/base/b0_eco.txt``.
+   ``build/b0/reports/asap7/irwell_opc/base/b0_eco.txt``, and the Vt
+   swap's is ``6_1_fill.txt`` beside it.
 
 ``make b0-repair`` runs the same script without the route, and leaves the
 legalized block in ``build/b0/b0_legalized.odb``. ``make b0-checks`` gives

@@ -186,16 +186,18 @@ GNU make. The Murphi models also need Debian's `rumur`.
 | `make ci-place` | runs the flow through global placement with its checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | runs `signoff --early` on the placed database |
-| `make cts route final` | continues the flow to GDS; `final` runs the post-route ECO (`make eco`, which ends with `make eco-hold` and `make eco-vt`) and finishes from its database (`make finish`), and writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
+| `make cts route final` | continues the flow to GDS; `final` runs the post-route ECO (`make eco`, which ends with `make eco-hold`, `make eco-clock` and `make eco-vt`) and finishes from its database (`make finish`), and writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
 | `make grt` | continues the flow through the clock tree, global route and the repair after it, to judge a change before detailed routing |
 | `make cts-trial CTS_TRIAL=NAME CTS_TRIAL_ARGS='...'` | builds a clock tree on the placed database with other tree arguments and reports insertion and skew |
 | `make checks SPEF=...` | the project's own checks on the latest database (scan shift, X after reset, clock tree, SLVT, hold buffers, outline, B0 ECO estimate); give the routed SPEF to time extracted wires |
 | `make eco` | on the extracted wires of the routed database: brings groups of port registers to their clock's mean arrival, repairs clock nets over 75 ps, slew and hold, places the edits with no unchanged cell moved and routes them, into `5_4_eco.odb`; routes again up to three times while the router stops on pins without access point, keeping each attempt's log |
 | `make eco-repair` | the ECO's repair and route alone, keeping the nets that earlier tries listed for pins without access point; a listed net is torn up with the small nets of the cells within 1 um of it |
 | `make eco-hold` | repairs hold once more on the extraction of the ECO's routed database and routes the new cells, into `5_4_eco_hold.odb`, with the same retries |
-| `make eco-vt` | swaps to SLVT, at the same size and layout, the drivers of data pins still within 5 ps of 100 ps after the hold pass's route, and the combinational cells on the worst path of each setup miss under 5 ps at SS, into `5_5_eco_vt.odb` |
+| `make eco-clock` | repairs the clock nets still over 75 ps on the extraction of the hold pass's routed database (a buffer halfway to the slow loads) and routes the new cells, into `5_4_eco_clock.odb`, with the same retries |
+| `make eco-vt` | swaps to SLVT, at the same size and layout, the drivers of data pins still within 5 ps of 100 ps after the clock pass's route (unless their output has under 5 ps of hold slack), and the combinational cells on the worst path of each setup miss under 15 ps at SS, into `5_5_eco_vt.odb` |
 | `make finish` | the flow's final report and GDS from `5_5_eco_vt.odb`, and the routed timing and layout picture |
-| `make b0` | builds the B0 revision from A0's final database under `build/b0/` |
+| `make b0` | builds the B0 revision from A0's final database under `build/b0/`: repair and route, then the Vt swap at 75 ps on the routed extraction, then the final steps |
+| `make b0-checks` | the B0 figures that sign-off does not measure (instances added, largest move, clock-net transition at SS, TT and FF) |
 | `make handoff` | writes and reads back GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF and SDC under `build/handoff/` |
 | `make signoff` | rebuilds everything from a clean build, runs the whole sign-off and then the project's checks |
 | `make ci` | the CI steps, as `.ci/run` calls them |
