@@ -10,9 +10,11 @@ B0_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 # The margins are in ps. Hold and transition margins cover the new nets, which are timed on placement estimates
 # until they are routed, and the setup margin keeps hold cells off paths near their limit at SS. With 2 ps for hold
 # and transition, run b0-route-2 left 102 data pins over 75 ps at SS on its routed wires (new buffers' nets timed at
-# up to 73 ps on estimates), and its Vt swap then left 58 over and two hold misses of -1.0 ps at FF.
+# up to 73 ps on estimates), and its Vt swap then left 58 over and two hold misses of -1.0 ps at FF. A 10 ps
+# transition margin added 3,384 buffers on run a0-clock-1's database, 5.4% of A0's instances with the hold cells,
+# over the 4% allowance.
 B0_SETTINGS = B0_START=$(B0_A0)/6_final.odb B0_SPEF=$(B0_A0)/6_final.spef \
-	B0_SDC=$(CURDIR)/constraints/b0/irwell_opc.sdc B0_HOLD_MARGIN=5 B0_SETUP_MARGIN=10 B0_SLEW_MARGIN=10 \
+	B0_SDC=$(CURDIR)/constraints/b0/irwell_opc.sdc B0_HOLD_MARGIN=5 B0_SETUP_MARGIN=10 B0_SLEW_MARGIN=5 \
 	B0_RESIZE_DONT_USE='$(B0_RESIZE_DONT_USE)'
 
 # Scan flops may be resized for transition, but not to SDFHx4, whose clock pin would load the frozen tree more.
