@@ -10,13 +10,14 @@ how it is fed, and what each of its views leaves out. The ports and their
 protocols are in the interface document, and the clocks and resets in the
 specification.
 
-Unless a row says otherwise, every figure here is of revision A0 and comes
-from run a0-eco-7, on which A0 is signed off (post-route hold pass, Vt swap
-and finish with the flow's ECO scripts at commit 0bf1c26). The views were
-built from its final database by ``make handoff`` at checkout 881371e and
-read back, 11 of 11, and the sign-off figures are from the passing sign-off
-run on the same database. Revision B0 is being built on that database, and
-its rows below stay not yet run.
+Unless a row says otherwise, a figure here is of revision A0 and comes from
+run a0-clock-1, the final A0 database (run a0-rebuild-1's placement, tree
+and routes, with the post-route ECO, its hold pass, the clock pass, the Vt
+swap and the finish of commits ba47a31 to 344a520). The views were built
+from that database by ``make handoff`` and read back, 11 of 11. The tables
+of port timing, reset and scan below still give run a0-eco-7's figures, the
+earlier signed-off A0, and say so; they have not been measured again on run
+a0-clock-1. Revision B0 is built on run a0-clock-1 (run b0-route-3).
 
 The views
 ---------
@@ -53,7 +54,7 @@ session that held that corner alone, from the ``func`` constraints without
 The SPEF files are sign-off's own extraction, copied when sign-off's last run
 read the same database, and otherwise extracted afresh with the same rules.
 ASAP7 has one set of extraction rules, so the three files are the same wires.
-For run a0-eco-7 they were extracted afresh, because no sign-off report was
+For runs a0-eco-7 and a0-clock-1 they were extracted afresh, because no sign-off report was
 in the build folder when the views were built.
 
 Every view is read back once, and ``make handoff`` fails if any view is
@@ -62,25 +63,24 @@ that the check fails on a missing GDS, a wrong abstract, constraints that
 name a missing port and an early view that gives the late clock-to-output.
 
 ============ ===================================================== =======================================
-View         Read back as                                          Result on A0, run a0-eco-7
+View         Read back as                                          Result on A0, run a0-clock-1
 ============ ===================================================== =======================================
 LEF          into OpenROAD beside the database, pin by pin         2,334 signal pins, VDD and VSS, same
                                                                    shapes and size as the block
 GDS          with KLayout                                          one top cell ``irwell_opc``, extent
-                                                                   equal to the die, 139 cells
-SPEF         on the netlist in OpenSTA, at each corner             every loaded net annotated (1,238
+                                                                   equal to the die, 151 cells
+SPEF         on the netlist in OpenSTA, at each corner             every loaded net annotated (1,256
                                                                    drivers with open outputs have no net)
-SDC          on the netlist with SS wires                          ``func`` +19.31 ps setup and +12.35 ps
-                                                                   hold, ``shift`` +4,544.69 ps and
-                                                                   +12.35 ps
+SDC          on the netlist with SS wires                          ``func`` +19.65 ps setup and +9.63 ps
+                                                                   hold, ``shift`` +4,542.46 ps and
+                                                                   +9.63 ps
 Liberty      each port's worst setup and hold slack through the    see below
              view, against the same through the netlist and SPEF
 ============ ===================================================== =======================================
 
 The read-back holds the SDC slacks to sign-off's only when sign-off's report
-of the same database is in the build folder. For run a0-eco-7 it was not, so
-the check made no comparison. Sign-off's report of run a0-eco-7, on the same
-database, gives the same slacks at SS.
+of the same database is in the build folder. For run a0-clock-1 the views
+were built before its sign-off, so the check made no comparison.
 
 The Liberty comparison times the views and the block with the same
 constraints, with the port delays counted from the clock's edge and without
@@ -91,14 +91,15 @@ nor its derates. It covers 2,332 ports at each corner, and a difference over
 ======= ======================================= =======================================
 Corner  Largest setup difference, view - block  Largest hold difference, view - block
 ======= ======================================= =======================================
-SS      +1.57 ps (``opd_src0[495]``)            -1.50 ps (``opd_src0[183]``)
-TT      +1.44 ps (``opd_src2[368]``)            -1.31 ps (``opd_src0[183]``)
-FF      +1.35 ps (``opd_src0[183]``)            -1.35 ps (``opd_src0[183]``)
+SS      +1.73 ps (``opd_src1[510]``)            -1.60 ps (``opd_src1[510]``)
+TT      +1.53 ps (``opd_src1[510]``)            -1.36 ps (``opd_src1[510]``)
+FF      +1.32 ps (``opd_src2[255]``)            -1.42 ps (``opd_src1[510]``)
 ======= ======================================= =======================================
 
-Inputs agree to within 0.001 ps. The differences are all at outputs, where
-the view's clock-to-output table is built from the output driver alone, and
-the view reads at most 1.57 ps optimistic for setup there.
+On run a0-eco-7 inputs agreed to within 0.001 ps and the differences were
+all at outputs, where the view's clock-to-output table is built from the
+output driver alone; on run a0-clock-1 the largest are at outputs again,
+and the view reads at most 1.73 ps optimistic for setup there.
 
 Pins
 ----
@@ -148,14 +149,14 @@ which are not counted.
 ======= ========== ========= ======== ======= ======= ======= ======== ======= ======= =======
 Ports   Clock      Registers SS first SS last SS mean SS skew FF first FF last FF mean FF skew
 ======= ========== ========= ======== ======= ======= ======= ======== ======= ======= =======
-issue   clk_shader 74        246.3    272.5   264.2   26.1    176.6    189.3   184.4   12.7
-execute clk_shader 2,127     243.7    282.3   268.4   38.6    159.8    195.9   178.2   36.1
-preload clk_fabric 67        81.1     92.2    85.4    11.1    54.5     63.0    57.8    8.4
+issue   clk_shader 74        271.6    306.2   296.0   34.5    190.6    214.2   207.4   23.7
+execute clk_shader 2,127     249.9    290.8   275.0   40.9    169.9    196.4   181.5   26.5
+preload clk_fabric 67        81.0     90.6    85.1    9.6     54.6     61.8    57.6    7.2
 ======= ========== ========= ======== ======= ======= ======= ======== ======= ======= =======
 
 All times are in ps. Inputs and outputs apart at SS, the issue group's
-input registers span 259.3 to 272.5 ps and its output registers 246.3 to
-269.6 ps, and the execute group's 243.7 to 282.3 ps and 249.9 to 280.5 ps.
+input registers span 290.7 to 306.2 ps and its output registers 271.6 to
+303.4 ps, and the execute group's 249.9 to 290.2 ps and 256.7 to 290.8 ps.
 ``reports/port_clocks_C.txt`` gives every corner, TT included, with inputs
 and outputs apart.
 
@@ -364,8 +365,8 @@ Liberty
    the block's sign-off applies 5% early and late to cells and nets and 10%
    to the SRAMs. They hold no power, no pin limits and no internal path. The
    reset ports carry setup arcs, although they are asynchronous. The late
-   view reads up to 1.57 ps optimistic for setup at the outputs, as measured
-   above on run a0-eco-7.
+   view reads up to 1.73 ps optimistic for setup at the outputs, as measured
+   above on run a0-clock-1 (1.57 ps on run a0-eco-7).
 
 SPEF
    The wires are the block's alone, extracted with the kit's one set of

@@ -237,3 +237,25 @@ one whose files the run used.
      - not run
      - not measured
      - `a0_balance_1.rst <a0_balance_1.rst>`_
+   * - b0-route-2
+     - 9294410 (B0 on a0-rebuild-1's final database)
+     - B0 repair, route and final steps; B0 check; then a Vt-pass trial
+       (8d76350) on its extraction
+     - -3.2 (B0 check, extracted, B0 constraints)
+     - not reported
+     - +0.8 (B0 check, extracted, 10 ps uncertainty)
+     - 0
+     - 0 router violations
+     - not reported
+     - `b0_route_2.rst <b0_route_2.rst>`_
+   * - a0-clock-1
+     - 3edde8c to 344a520 (from a0-rebuild-1's hold pass)
+     - ECO clock pass, Vt swap, finish, own clock check, sign-off, hand-off
+       views
+     - +19.7 (flow, extracted)
+     - 0
+     - +5.0 (flow, extracted)
+     - 0
+     - 0 router violations
+     - 10,636
+     - `a0_clock_1.rst <a0_clock_1.rst>`_
