@@ -479,3 +479,16 @@ had 11,820 markers after its first iteration (about 12 min) and about
 3,177 at 90% of its second, more than the A0 ECO's route meets, when the
 machine and its build folder were lost. Nothing of it was kept, so its
 marker report was not read by rule or layer. B0 is built again once A0 is.
+
+Runs on runs a0-rebuild-1 and a0-clock-1
+----------------------------------------
+
+Run b0-route-2 (``runs/b0_route_2.rst``) is the first B0 that routed and
+finished, on run a0-rebuild-1's final database with 2 ps margins: 532
+instances added, 632 resized, no unchanged cell moved, largest move
+1.458 um, route 12,561 to 0 markers in 48.9 min. The project's B0 check on
+its final database read setup -3.2 ps at SS and 102 data pins over 75 ps;
+the Vt pass, tried on its extraction, left 58. Run b0-route-3
+(``runs/b0_route_3.rst``), on run a0-clock-1, added 3,738 instances with a
+10 ps transition margin (over the allowance) and 1,664 with 5 ps; its route
+stopped on a pin without access point. Neither was signed off.

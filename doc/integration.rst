@@ -162,12 +162,13 @@ and outputs apart.
 
 The port budgets count from the mean arrival over all of the block's
 registers (SRAMs aside, midway between early and late). Sign-off's
-``clocks`` check puts it at 301.2 ps for ``clk_shader`` and 99.3 ps for
-``clk_fabric`` at SS, and 192.1 ps and 63.7 ps at FF. It times the clock
+``clocks`` check puts it at 314.0 ps for ``clk_shader`` and 99.7 ps for
+``clk_fabric`` at SS, and 200.1 ps and 63.8 ps at FF, on run a0-clock-1. It times the clock
 pin with a BUFx4 driving it, where the table above has a sharp edge. The
 same check holds the port registers, 2,233 on ``clk_shader`` and 71 on
-``clk_fabric``, to within 50 ps and 62.5 ps of that mean, and the worst are
-46.7 ps and 4.6 ps off at SS. Clock the top's registers that talk to the
+``clk_fabric``, to within 50 ps and 62.5 ps of that mean, and the worst
+``clk_shader`` register is 38.4 ps off at SS on run a0-clock-1 (46.7 ps on
+run a0-eco-7). Clock the top's registers that talk to the
 block at about the same insertion as the block's port registers, since the
 large input hold requirements below follow from the block's insertion.
 
@@ -322,14 +323,15 @@ configuration lists them.
 ================== ========================== ========================= ==========
 Revision           VDD drop                   VSS drop                  Limit
 ================== ========================== ========================= ==========
+A0, a0-clock-1     2.35% (16.4 mV), passes    1.95% (13.7 mV), passes   3% a rail
 A0, a0-eco-7       2.32% (16.3 mV), passes    1.95% (13.6 mV), passes   3% a rail
 A0, a0-route-4     2.32% (16.2 mV), passes    2.35% (16.5 mV), passes   3% a rail
 A0, a0-route-2     85.1% (595 mV), fails      53.0%, fails              3% a rail
-B0                 not yet run                not yet run               3% a rail
+B0                 not yet signed off         not yet signed off        3% a rail
 ================== ========================== ========================= ==========
 
 The drop is sign-off's static analysis at the power of its workload, which
-is 127.3 mW at TT in run a0-eco-7, with 2.0 mW for each ``fakeram_256x128``
+is 128.9 mW at TT in run a0-clock-1 (127.3 mW in run a0-eco-7), with 2.0 mW for each ``fakeram_256x128``
 and 1.2 mW for each ``fakeram_256x64`` as the specification gives. Both the
 power and the drop are estimates, because the SRAMs' power comes from their
 typical-only Liberty view and from those assumed figures. The older runs

@@ -250,11 +250,11 @@ one whose files the run used.
      - `b0_route_2.rst <b0_route_2.rst>`_
    * - a0-clock-1
      - 3edde8c to 344a520 (from a0-rebuild-1's hold pass)
-     - ECO clock pass, Vt swap, finish, own clock check, sign-off, hand-off
-       views
-     - +19.7 (flow, extracted)
+     - ECO clock pass, Vt swap, finish, own checks, sign-off (PASS),
+       hand-off views
+     - +19.7 (sign-off, extracted)
      - 0
-     - +5.0 (flow, extracted)
+     - +5.0 (sign-off, extracted)
      - 0
      - 0 router violations
      - 10,636

@@ -87,6 +87,45 @@ clock ports:
      - +19.7 ps SS / +5.1 ps FF
      - +19.7 ps SS / +5.0 ps FF
 
+Sign-off
+--------
+
+``signoff run signoff/irwell_opc.toml -j 12 --record`` on the final
+database (commit e23d150)::
+
+    SIGNOFF PASS irwell_opc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup, ``func``
+     - +19.7 ps (``slice[1].u_slice.write_pending`` to a slice 3 bank command register)
+     - +159.1 ps
+     - +223.0 ps
+   * - Setup, ``shift``
+     - +4,542.4 ps
+     - +4,659.1 ps
+     - +4,723.0 ps
+   * - Hold, both modes
+     - +9.6 ps
+     - +7.1 ps
+     - +5.0 ps
+   * - Port-register skew, ``clk_shader``
+     - 38.4 ps
+     - 32.0 ps
+     - 28.8 ps
+
+IR drop 2.35% on VDD and 1.95% on VSS; power 128.9 mW; worst data pin
+``wire49954/A`` at 99.3 ps at SS, none over 100 ps; 0 router violations and
+no DRC marker beyond the stock rules; mutants 30 of 30 caught (13, 15 and 29
+set aside by rule). The sign-off took 23 min at 12 cores, alone on the
+machine. The project's own checks: 12 passed, insertion and skew failed
+(above). ``make handoff REV=a0``: 11 of 11 read-back checks passed.
+
 Times
 -----
 
