@@ -88,7 +88,7 @@ shows (`limit 0.100000` on `clkbuf_*` pins), not to the SDC's
 check. Power at sign-off was 128.9 mW. The A0 hand-off views of run
 a0-clock-1 (`make handoff REV=a0`) were built and read back: 11 of 11
 checks passed. `.ci/run` passed (9 of 9) on a clean clone of commit
-3edde8c with 3 cores in 45 min.
+101bc2e with 3 cores in 37 min, beside a detailed route.
 
 ## RTL freeze
 
