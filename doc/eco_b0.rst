@@ -491,4 +491,9 @@ its final database read setup -3.2 ps at SS and 102 data pins over 75 ps;
 the Vt pass, tried on its extraction, left 58. Run b0-route-3
 (``runs/b0_route_3.rst``), on run a0-clock-1, added 3,738 instances with a
 10 ps transition margin (over the allowance) and 1,664 with 5 ps; its route
-stopped on a pin without access point. Neither was signed off.
+stopped on a pin without access point, and its restart, which tore that net
+up with its neighbours, converged (17,596 to 0 markers in 46.5 min). After
+its Vt pass the B0 check read setup +26.0 ps at SS, hold +4.4 ps at FF, 15
+data pins over 75 ps at SS and the two root-buffer inputs on the
+``clk_shader`` port net at 95.5 ps (the SDC's BUFx4 drives the port); 1,664
+instances added (2.42%), largest move 1.458 um.

@@ -261,12 +261,13 @@ one whose files the run used.
      - `a0_clock_1.rst <a0_clock_1.rst>`_
    * - b0-route-3
      - 344a520, then e23d150 (B0 on a0-clock-1's final database)
-     - B0 repair (10 ps margin: 5.4% added, stopped); repair with 5 ps and
-       route, stopped on DRT-1231 in iteration 2; not finished
-     - -15.7 (repair, estimate)
-     - -20.5
-     - +5.0 (repair, estimate)
-     - not run
-     - 1,301 markers after iteration 1
+     - B0 repair (10 ps margin: 5.4% added, stopped); 5 ps, route stopped
+       on DRT-1231; restart routed, Vt pass, final steps, B0 check,
+       sign-off
+     - +26.0 (B0 check, extracted, B0 constraints)
+     - 0
+     - +4.4 (B0 check, extracted, 10 ps uncertainty)
+     - 0
+     - 0 router violations
      - not reported
      - `b0_route_3.rst <b0_route_3.rst>`_

@@ -100,16 +100,20 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 # straps of its net under its 16 um pad. The points are written by scripts/bump_sources.py from the placed database.
 [power]
 sources.VDD = [
-    ["M9", 20.36, 25.0], ["M9", 32.36, 25.0], ["M9", 20.36, 125.0], ["M9", 32.36, 125.0],
-    ["M9", 68.36, 75.0], ["M9", 80.36, 75.0], ["M9", 68.36, 175.0], ["M9", 80.36, 175.0],
-    ["M9", 128.36, 25.0], ["M9", 128.36, 125.0], ["M9", 176.36, 75.0], ["M9", 176.36, 175.0],
-    ["M9", 224.36, 25.0], ["M9", 224.36, 125.0], ["M9", 272.36, 75.0], ["M9", 272.36, 175.0],
-    ["M9", 320.36, 25.0], ["M9", 332.36, 25.0], ["M9", 320.36, 125.0], ["M9", 332.36, 125.0],
+    ["M9", 17.16, 25.0], ["M9", 25.16, 25.0], ["M9", 17.16, 125.0], ["M9", 25.16, 125.0],
+    ["M9", 73.16, 75.0], ["M9", 81.16, 75.0], ["M9", 73.16, 175.0], ["M9", 81.16, 175.0],
+    ["M9", 121.16, 25.0], ["M9", 129.16, 25.0], ["M9", 121.16, 125.0], ["M9", 129.16, 125.0],
+    ["M9", 169.16, 75.0], ["M9", 177.16, 75.0], ["M9", 169.16, 175.0], ["M9", 177.16, 175.0],
+    ["M9", 217.16, 25.0], ["M9", 225.16, 25.0], ["M9", 217.16, 125.0], ["M9", 225.16, 125.0],
+    ["M9", 273.16, 75.0], ["M9", 281.16, 75.0], ["M9", 273.16, 175.0], ["M9", 281.16, 175.0],
+    ["M9", 321.16, 25.0], ["M9", 329.16, 25.0], ["M9", 321.16, 125.0], ["M9", 329.16, 125.0],
 ]
 sources.VSS = [
-    ["M9", 17.16, 75.0], ["M9", 29.16, 75.0], ["M9", 17.16, 175.0], ["M9", 29.16, 175.0],
-    ["M9", 77.16, 25.0], ["M9", 77.16, 125.0], ["M9", 125.16, 75.0], ["M9", 125.16, 175.0],
-    ["M9", 173.16, 25.0], ["M9", 173.16, 125.0], ["M9", 221.16, 75.0], ["M9", 221.16, 175.0],
-    ["M9", 269.16, 25.0], ["M9", 281.16, 25.0], ["M9", 269.16, 125.0], ["M9", 281.16, 125.0],
-    ["M9", 317.16, 75.0], ["M9", 329.16, 75.0], ["M9", 317.16, 175.0], ["M9", 329.16, 175.0],
+    ["M9", 21.16, 75.0], ["M9", 29.16, 75.0], ["M9", 21.16, 175.0], ["M9", 29.16, 175.0],
+    ["M9", 69.16, 25.0], ["M9", 77.16, 25.0], ["M9", 69.16, 125.0], ["M9", 77.16, 125.0],
+    ["M9", 117.16, 75.0], ["M9", 125.16, 75.0], ["M9", 117.16, 175.0], ["M9", 125.16, 175.0],
+    ["M9", 173.16, 25.0], ["M9", 181.16, 25.0], ["M9", 173.16, 125.0], ["M9", 181.16, 125.0],
+    ["M9", 221.16, 75.0], ["M9", 229.16, 75.0], ["M9", 221.16, 175.0], ["M9", 229.16, 175.0],
+    ["M9", 269.16, 25.0], ["M9", 277.16, 25.0], ["M9", 269.16, 125.0], ["M9", 277.16, 125.0],
+    ["M9", 317.16, 75.0], ["M9", 325.16, 75.0], ["M9", 317.16, 175.0], ["M9", 325.16, 175.0],
 ]

@@ -21,10 +21,13 @@ design review table and the models.
 figures in `runs/signoff.csv`), and its hand-off views pass all 11
 read-back checks. The project's own checks pass on it apart from clock
 insertion (381.4 ps against 350 ps) and skew over every sink (156.7 ps
-against 80 ps) at SS. B0 is not signed off: its one finished build (run
-b0-route-2, on the earlier A0 database) missed its 75 ps transition limit
-and setup, and its build on run a0-clock-1 (run b0-route-3) did not finish
-its route. No release has been made.**
+against 80 ps) at SS; that check times the clock ports from a sharp edge,
+and with sign-off's BUFx4 driving `clk_shader` the port net itself reads
+95.5 ps at SS against the 75 ps clock limit. B0 (run b0-route-3, on run
+a0-clock-1) is built: 1,664 instances added (2.42%), largest move
+1.458 um, setup +26.0 ps at SS and hold +4.4 ps at FF in the project's B0
+check, with 15 data pins and the two root-buffer inputs on the port net
+over 75 ps at SS. B0's sign-off (commit e23d150) gives `SIGNOFF FAIL`: 26 checks pass, among them `slack` (setup +26.0 ps at SS, hold +4.4 ps at FF with 10 ps uncertainty), `frozen`, `equiv` and `rtl`; `electrical` fails on 17 pins over 75 ps at SS and 2 at TT, `clocks` on one flop clock pin at 60.7 ps at TT (limit 60), and `ir` could not run, because B0's configuration listed an old bump grid (fixed since). No release has been made.**
 
 Run a0-clock-1 (record `runs/a0_clock_1.rst`) is run a0-rebuild-1's build
 folder continued from its hold pass with the flow of commits 3edde8c to
@@ -75,7 +78,7 @@ e23d150 in the build folder described above.
 | SLVT share | at most 35% of cells | 4.32% | a0-clock-1 own check | met |
 | Hold buffers | under 10% of cell area | 7.4% | a0-clock-1 own check | met |
 | Maximum transition | 100 ps | 99.3 ps at SS (`wire49954/A`), none over | a0-clock-1 sign-off | met |
-| Clock-net transition, every corner | at most 75 ps | 67.0 ps at SS, 61.8 at TT, 61.7 at FF, none over (extracted, own check); clock pins at TT 47.7 ps against sign-off's 60 ps | a0-clock-1 own check and sign-off | met |
+| Clock-net transition, every corner | at most 75 ps | inside the block 67.0 ps at SS, 61.8 at TT, 61.7 at FF, none over (extracted, own check, sharp edge at the port); with sign-off's BUFx4 driving the `clk_shader` port, the two root buffer inputs on the port net read 95.5 ps at SS and 76.1 ps at TT (B0 check of run b0-route-3, same tree); clock pins at TT 47.7 ps against sign-off's 60 ps | a0-clock-1 own check and sign-off; b0-route-3 | open at the port net |
 | Static IR drop | at most 3% per rail | 2.35% on VDD (16.4 mV), 1.95% on VSS (13.7 mV), at the 28 bump points of each rail | a0-clock-1 sign-off | met |
 | DRC | clean | no marker beyond the rules that stock blocks break | a0-clock-1 sign-off | met |
 | Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-clock-1 own check | met |
@@ -126,20 +129,39 @@ views.**
   at FF.
 - Run b0-route-3 (record `runs/b0_route_3.rst`, on run a0-clock-1): a
   10 ps transition margin added 3,738 instances (5.4%, over the 4%
-  allowance) and was stopped; 5 ps added 1,664 (2.42%), and its route
-  stopped on a pin without access point (DRT-1231) after 40 min, in its
-  third iteration. Its retry was stopped so that A0's sign-off could have
-  the memory.
+  allowance) and was stopped; with 5 ps (commit e23d150) the repair added
+  1,664 instances (2.42%), resized 622, moved no unchanged cell (largest
+  move 1.458 um). Its first route stopped on a pin without access point
+  (DRT-1231) and was stopped; the restart tore that net up with its
+  neighbours and converged (17,596 to 0 markers in 46.5 min). After the Vt
+  pass (109 drivers and 119 path cells to SLVT) the project's B0 check
+  read setup +26.0 ps at SS, +161.1 TT, +224.2 FF; hold +6.6, +7.2, +4.4 ps
+  (SS, TT, FF, 10 ps uncertainty); data pins over 75 ps: 15 at SS, 1 at
+  TT, 0 at FF; clock pins over 75 ps: the two root-buffer inputs on the
+  `clk_shader` port net, 95.5 ps at SS and 76.1 ps at TT.
 
-The transition limit is the part of B0 that is not closed: the repair
-times its new nets on placement estimates, and 2 ps of margin left about a
-hundred pins over 75 ps on routed wires, while 10 ps costs more instances
-than the allowance. The next step is a second repair round on the routed
-extraction (repair, place, route the few nets left) ahead of the Vt swap.
-With B0's limit on every pin, the `clk_shader` port net reads over 75 ps
-at SS with the SDC's BUFx4 driving cell, and the B0 tree is frozen: this
-may fail sign-off's `electrical` check for B0, and has not been judged by
-a B0 sign-off yet.
+B0's sign-off of run b0-route-3 (`SIGNOFF FAIL`, 26 checks passed; figures
+of `irwell_opc_b0` in `runs/signoff.csv`): `slack` passes at every mode and
+corner with 10 ps hold uncertainty (setup +26.0 ps at SS, hold +4.4 ps at
+FF), and so do `frozen` (ports, pins, pin order, outline, clock tree,
+logic), `equiv`, `rtl`, `drc`, `lvs`, `routing` and the instance goal
+(2.42%). It fails `electrical` (17 pins over 75 ps at SS, worst
+`clkbuf_regs_0_clk_shader/A` 95.5 ps and `wire49941/A` 94.9 ps; 2 at TT),
+`clocks` (one flop clock pin, `slice[2].u_slice.bank[2].u_bank.read_issued`,
+60.7 ps at TT against 60 ps; A0's worst is 47.7 ps, so a B0 change on that
+leaf net, such as a resized flop, loads it more; not traced) and `ir`,
+which could not run: B0's configuration listed the bump points of an
+older strap layout, none on a strap. The configuration now lists A0's
+points; B0's drop has not been measured with them unless a line below
+says so.
+
+The transition limit is the part of B0 that is not closed. The repair
+times its new nets on placement estimates: 2 ps of margin left 102 pins
+over 75 ps on routed wires, 10 ps costs more instances than the allowance,
+and 5 ps with the Vt pass leaves 15. The next step is a second repair
+round on the routed extraction (repair, place, route the few nets left)
+ahead of the Vt swap. The `clk_shader` port net is A0's tree, which B0
+keeps: A0 needs a root buffer next to the `clk_shader` pin.
 
 Older B0 runs (b0-preroute-2 and -3 on runs a0-route-4 and a0-eco-5,
 b0-route-1 on run a0-eco-7, lost with its machine at its second route
@@ -210,11 +232,14 @@ and of the ECO route retry (each is seen to fail on a bad input, kept in
   fb119ef spreads 38.0 ps on estimates after the tree step (run
   a0-balance-1) and needs its detailed route, ECO and sign-off (about five
   hours from its global route, which is kept in the build cache only).
-- B0: not signed off (see B0 ECO). Its routed transition misses need a
-  second repair round, and the `clk_shader` port net over 75 ps in B0's
-  constraints is not judged yet. The B0 route of run b0-route-3 stopped on
-  DRT-1231 on a net it had not changed; its retry tears that net up with
-  its neighbours and was not run to the end.
+- The `clk_shader` port net: with sign-off's BUFx4 driving the port, the
+  root-buffer inputs read 95.5 ps at SS (76.1 at TT). A0's limit on it is
+  100 ps in sign-off's `electrical` check, but the project's 75 ps
+  clock-net target and B0's limit are missed. The project's clock check
+  drives the ports with a sharp edge and so does not see it.
+- B0: not signed off (see B0 ECO). 15 data pins over 75 ps at SS need a
+  second repair round on the routed extraction, and the port net above
+  needs A0's fix.
 - Release 1.0: not made. `make signoff` has not been run as one command
   from a clean checkout (about nine hours, more than a working session:
   synthesis to placement 42 min, tree 15, global route 109, detailed route
