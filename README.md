@@ -152,7 +152,7 @@ logic), `equiv`, `rtl`, `drc`, `lvs`, `routing` and the instance goal
 leaf net, such as a resized flop, loads it more; not traced) and `ir`,
 which could not run: B0's configuration listed the bump points of an
 older strap layout, none on a strap. The configuration now lists A0's
-points (commit after 8d1151b); B0's drop with them is not measured yet.
+points (commit 8d1151b); B0's drop with them is not measured yet.
 
 The transition limit is the part of B0 that is not closed. The repair
 times its new nets on placement estimates: 2 ps of margin left 102 pins
