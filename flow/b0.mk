@@ -15,7 +15,7 @@ B0_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 # over the 4% allowance.
 B0_SETTINGS = B0_START=$(B0_A0)/6_final.odb B0_SPEF=$(B0_A0)/6_final.spef \
 	B0_SDC=$(CURDIR)/constraints/b0/irwell_opc.sdc B0_HOLD_MARGIN=5 B0_SETUP_MARGIN=10 B0_SLEW_MARGIN=5 \
-	B0_RESIZE_DONT_USE='$(B0_RESIZE_DONT_USE)'
+	B0_ESTIMATE_MARGIN=20 B0_RESIZE_DONT_USE='$(B0_RESIZE_DONT_USE)'
 
 # Scan flops may be resized for transition, but not to SDFHx4, whose clock pin would load the frozen tree more.
 B0_RESIZE_DONT_USE = $(filter-out SDF%,$(REPAIR_DONT_USE)) SDFHx4_ASAP7*
@@ -51,13 +51,25 @@ $(B0_STAGES)/b0_fix.odb: $(B0_STAGES)/b0_eco.odb flow/b0_fix.tcl flow/b0_common.
 		$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b0_fix.tcl RUN_LOG_NAME_STEM=b0_fix $(B0_SETTINGS) \
 		B0_REPORT=$(B0_REPORTS)/b0_fix.txt
 
-# Extract the second round, then swap to SLVT the drivers of data pins within 5 ps of 75 ps and the cells on the
+# A third round on the second round's extraction, which writes b0_fix.odb again when it finds nothing to change
+# On run b0-fix-1 the second round's own new nets, timed on estimates, left 2 data pins over 75 ps at SS, on one net.
+# Coupling is compared with the first round's extraction, so that only the nets that the second round moved beside a
+# clock net are routed again.
+$(B0_STAGES)/b0_fix2.odb: $(B0_STAGES)/b0_fix.odb
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=b0_fix_extract IRWELL_EXTRACT_FROM=b0_fix
+	rm -f $(B0_REPORTS)/b0_fix2_drc.rpt.no_access
+	ECO_RETRY_LOG=$(B0_HOME)/logs/asap7/irwell_opc/base/b0_fix2.log sh scripts/eco_retry.sh $(B0_REPORTS)/b0_fix2_drc.rpt.no_access 3 \
+		$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b0_fix.tcl RUN_LOG_NAME_STEM=b0_fix2 $(B0_SETTINGS) \
+		B0_FROM=b0_fix B0_TO=b0_fix2 B0_COUPLING_BASE=$(B0_HOME)/objects/asap7/irwell_opc/base/b0_eco.spef \
+		B0_REPORT=$(B0_REPORTS)/b0_fix2.txt
+
+# Extract the third round, then swap to SLVT the drivers of data pins within 5 ps of 75 ps and the cells on the
 # worst paths of setup misses at SS, with B0's constraints, as A0's Vt swap does at 100 ps
 # On run b0-route-2 the route left 102 data pins over 75 ps at SS and setup at -3.2 ps: the repair had timed its new
 # nets on placement estimates with a 2 ps margin.
-$(B0_STAGES)/6_1_fill.odb: $(B0_STAGES)/b0_fix.odb flow/eco_vt.tcl flow/eco_extract.tcl
-	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=b0_fix_extract IRWELL_EXTRACT_FROM=b0_fix
-	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=b0_vt IRWELL_VT_FROM=b0_fix \
+$(B0_STAGES)/6_1_fill.odb: $(B0_STAGES)/b0_fix2.odb flow/eco_vt.tcl flow/eco_extract.tcl
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=b0_fix2_extract IRWELL_EXTRACT_FROM=b0_fix2
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=b0_vt IRWELL_VT_FROM=b0_fix2 \
 		IRWELL_VT_TO=6_1_fill IRWELL_VT_LIMIT=75 IRWELL_SDC=$(CURDIR)/constraints/b0/irwell_opc.sdc
 	cp $(B0_STAGES)/6_1_fill.sdc $(B0_STAGES)/6_final.sdc
 

@@ -87,6 +87,28 @@ proc candidates {master} {
     return [lmap item [lsort -index 0 -integer [lsort -index 2 -integer [lsort -index 1 -real $found]]] {lindex $item 3}]
 }
 
+# Give a driver the first candidate cell that brings every pin of its net to the target or under, and keeps the
+# driver's own inputs under the limit, and return the old cell; without one, keep the cell and return ""
+proc b0_resize_driver {driver target limit} {
+    set instance [$driver instance]
+    set master [get_property $instance ref_name]
+    set net [$driver net]
+    set fanin {}
+    foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
+        if {![sta::is_clock $pin] && [$pin net] ne ""} {
+            set fanin [concat $fanin [net_pins [$pin net]]]
+        }
+    }
+    foreach cell [candidates $master] {
+        replace_cell $instance $cell
+        if {[worst_slew [net_pins $net]] <= $target && [worst_slew $fanin] <= $limit} {
+            return $master
+        }
+    }
+    replace_cell $instance $master
+    return ""
+}
+
 # Fix slow nets by a Vt swap or a larger drive
 # A swap within a flavour pair keeps the footprint, so it is tried first. A candidate must bring every pin of the net
 # under the limit less the margin and keep the driver's own inputs under the limit. Two passes catch the fan-in nets
@@ -99,26 +121,8 @@ proc b0_resize {channel slew_margin} {
             set driver [get_pins $name]
             set instance [$driver instance]
             if {[dict exists $::frozen [get_full_name $instance]]} continue
-            set master [get_property $instance ref_name]
-            set net [$driver net]
-            set fanin {}
-            foreach pin [get_pins -of_objects $instance -filter "direction == input"] {
-                if {![sta::is_clock $pin] && [$pin net] ne ""} {
-                    set fanin [concat $fanin [net_pins [$pin net]]]
-                }
-            }
-            set chosen ""
-            foreach cell [candidates $master] {
-                replace_cell $instance $cell
-                if {[worst_slew [net_pins $net]] <= $limit - $slew_margin && [worst_slew $fanin] <= $limit} {
-                    set chosen $cell
-                    break
-                }
-            }
-            if {$chosen eq ""} {
-                replace_cell $instance $master
-                continue
-            }
+            set master [b0_resize_driver $driver [expr {$limit - $slew_margin}] $limit]
+            if {$master eq ""} continue
             set instance_name [get_full_name $instance]
             if {![dict exists $resized $instance_name]} {
                 dict set resized $instance_name $master
@@ -133,6 +137,35 @@ proc b0_resize {channel slew_margin} {
     }
     clock_emit $channel "b0: [dict size $resized] cells resized for transition, $swaps of them by a Vt swap alone"
     return [dict size $resized]
+}
+
+# Upsize the drivers of the nets that this round changed, which are timed on placement estimates, until their pins
+# are under the limit less estimate_margin, and return the number of cells upsized
+# The estimates leave out the coupling of a crowded route. On run b0-fix-1, the second round's buffer wire61476
+# (BUFx2) drove net61443 at 56.5 ps on the estimate and at 93.8 ps on the routed extraction (13.6 fF, 10 of them
+# coupling), and wire61081's net went from 36.8 to 71.8 ps. Over the 525 nets that its new cells drove, the routed
+# transition was 1.00 times the estimate at the median, 1.36 at the 99th percentile and 1.95 at most; over the first
+# round's 6,328, 1.26 at the 99th percentile. Only the drive changes, so no net is added. A net whose pins are those
+# of the snapshot keeps its extracted wires, and is left alone.
+proc b0_upsize_estimated {limit estimate_margin} {
+    set block [ord::get_db_block]
+    set upsized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set name [$net getName]
+        if {[dict exists $::eco_pins $name] && [dict get $::eco_pins $name] eq [eco_net_pins $net]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [dict exists $::frozen [$inst getName]]} continue
+            set driver [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[worst_slew [net_pins [$driver net]]] <= $limit - $estimate_margin} continue
+            if {[b0_resize_driver $driver [expr {$limit - $estimate_margin}] $limit] ne ""} {
+                incr upsized
+            }
+        }
+    }
+    return $upsized
 }
 
 # Repair hold at the misses' own nets, keeping setup slack, and return the number of cells added

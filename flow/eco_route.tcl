@@ -44,6 +44,44 @@ proc eco_snapshot {} {
     global_route -start_incremental
 }
 
+# Read every cell's place in a reference database, from which the moves are bounded
+# A later repair round starts from a database that an earlier round has changed, and the bound of 2 um holds from
+# the reference (A0's final database), not from the snapshot. On run b0-fix-1, the second round moved wire54876
+# 1.512 um from the first round's place, 2.484 um from A0's. Without a reference, moves are bounded from the snapshot.
+proc eco_read_home {path} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    set ::eco_home [dict create]
+    foreach inst [[[$db getChip] getBlock] getInsts] {
+        dict set ::eco_home [$inst getName] [$inst getLocation]
+    }
+    odb::dbDatabase_destroy $db
+    puts "eco: read the places of [dict size $::eco_home] instances from $path"
+}
+
+# Return how far an instance stands from its reference place, in um, or from its snapshot place without a reference
+# Cells that neither holds are measured as 0.
+proc eco_home_distance {inst} {
+    set name [$inst getName]
+    if {[info exists ::eco_home] && [dict exists $::eco_home $name]} {
+        lassign [dict get $::eco_home $name] x0 y0
+    } elseif {[dict exists $::eco_before $name]} {
+        lassign [dict get $::eco_before $name] master x0 y0
+    } else {
+        return 0.0
+    }
+    lassign [$inst getLocation] x y
+    return [expr {(abs($x - $x0) + abs($y - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Put a resized instance back at its old size and place
+proc eco_restore {inst} {
+    lassign [dict get $::eco_before [$inst getName]] master x y orient
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    $inst setOrient $orient
+}
+
 # Sort an instance against the snapshot
 proc eco_kind {inst} {
     set name [$inst getName]
@@ -81,13 +119,32 @@ proc legalize {keep displacement} {
 # Legalize the resized cells within 1 um in x and in y
 # The placer bounds each axis, and the 2 um limit holds for the sum of both moves. A cell that finds no room goes
 # back to its old size and place. Each try restores at least one cell; in the B0 ECO on run a0-route-4 the placer
-# named two cells, then a third beside them, so up to 20 tries are allowed.
+# named two cells, then a third beside them, so up to 20 tries are allowed. With a reference database, a resized
+# cell that ends over 2 um from its reference place goes back too, and the rest are legalized again.
 proc legalize_resized {} {
     set block [ord::get_db_block]
     set restored 0
     for {set attempt 1} {1} {incr attempt} {
         lassign [legalize {unchanged moved} {-max_displacement {1 1}}] failed message log
-        if {!$failed} break
+        if {!$failed} {
+            set far {}
+            foreach inst [$block getInsts] {
+                if {[eco_kind $inst] eq "resized" && [eco_home_distance $inst] > 2.0} {
+                    lappend far $inst
+                }
+            }
+            if {[llength $far] == 0} break
+            if {$attempt >= 20} {
+                error "eco: [llength $far] resized cells stand over 2 um from their reference place"
+            }
+            foreach inst $far {
+                puts "eco: [$inst getName] would stand [format %.3f [eco_home_distance $inst]] um from its\
+                    reference place, back at its old size"
+                eco_restore $inst
+                incr restored
+            }
+            continue
+        }
         set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $log]
         if {$attempt >= 20 || [llength $names] == 0} {
             error "eco: the resized cells could not be legalized within 1 um an axis: $message"
@@ -97,10 +154,7 @@ proc legalize_resized {} {
             if {$inst eq "NULL" || [eco_kind $inst] ne "resized"} {
                 error "eco: $name could not be legalized and was not resized"
             }
-            lassign [dict get $::eco_before $name] master x y orient
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            $inst setLocation $x $y
-            $inst setOrient $orient
+            eco_restore $inst
             incr restored
         }
     }
@@ -160,7 +214,8 @@ proc eco_legalize {channel} {
     }
     check_placement -verbose
 
-    # Measure every move from the snapshot, and added cells from where repair put them
+    # Count the cells moved from the snapshot, and added cells from where repair put them, and bound the moves from
+    # the reference place (the snapshot without a reference)
     set counts [dict create]
     set largest [dict create]
     foreach inst [$block getInsts] {
@@ -173,9 +228,10 @@ proc eco_legalize {channel} {
         } else {
             lassign [dict get $::eco_before $name] master x0 y0
         }
-        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+        set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+        set distance [expr {$kind eq "added" ? $moved : [eco_home_distance $inst]}]
         dict incr counts $kind
-        dict incr counts $kind,moved [expr {$distance > 0}]
+        dict incr counts $kind,moved [expr {$moved > 0}]
         dict incr counts $kind,far [expr {$distance > 2.0}]
         if {![dict exists $largest $kind] || $distance > [lindex [dict get $largest $kind] 0]} {
             dict set largest $kind [list $distance $name]
@@ -191,7 +247,8 @@ proc eco_legalize {channel} {
     # Stop if a cell that was there before moved too far
     foreach kind {unchanged resized moved} {
         if {[dict exists $counts $kind] && [dict get $counts $kind,far] > 0} {
-            error "eco: [lindex [dict get $largest $kind] 1] ($kind) moved [lindex [dict get $largest $kind] 0] um"
+            error "eco: [lindex [dict get $largest $kind] 1] ($kind) stands [lindex [dict get $largest $kind] 0] um\
+                from its place"
         }
     }
     if {[dict exists $counts unchanged] && [dict get $counts unchanged,moved] > 0} {
@@ -223,6 +280,56 @@ proc eco_changed_nets {} {
         }
     }
     return $changed
+}
+
+# List the nets to tear up around the nets whose pins lost their access point: the signal nets of up to eight pins
+# of the cells within 1 um of their cells or macro pins, and the listed nets
+# On run a0-rebuild-1 three tries stopped in turn on neighbouring scan pins of one 2 um cluster, each after the
+# last one's net had been torn up alone, so the cluster is routed again. Wider nets, such as scan enables, keep
+# their wires.
+proc eco_access_neighbours {listed} {
+    set block [ord::get_db_block]
+    # A macro counts by its pin, not its outline: on run b0-fix-1 an SRAM data net was listed, and its SRAM's
+    # outline took 1,098 nets with it.
+    set reach [ord::microns_to_dbu 1.0]
+    set boxes {}
+    foreach net $listed {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set box [$iterm getBBox]
+            } else {
+                set box [[$iterm getInst] getBBox]
+            }
+            lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set neighbours {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set pins [lmap iterm [$inst getITerms] {list $iterm [$iterm getBBox]}]
+        } else {
+            set pins [list [list [$inst getITerms] [$inst getBBox]]]
+        }
+        foreach pin $pins {
+            lassign $pin iterms box
+            foreach near $boxes {
+                lassign $near x0 y0 x1 y1
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                foreach iterm $iterms {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 8} {
+                        dict set neighbours [$net getName] $net
+                    }
+                }
+                break
+            }
+        }
+    }
+    foreach net $listed {
+        dict set neighbours [$net getName] $net
+    }
+    return $neighbours
 }
 
 # Tear up the changed nets
@@ -273,11 +380,7 @@ proc eco_route {channel drc_report} {
     }
     set torn [eco_tear_up [dict values $changed]]
 
-    # Tear up the nets whose pins lost their access point in an earlier run, with the signal nets of up to eight pins
-    # of the cells within 1 um of theirs
-    # On run a0-rebuild-1 three tries stopped in turn on neighbouring scan pins of one 2 um cluster, each after the
-    # last one's net had been torn up alone, so the cluster is routed again. Wider nets, such as scan enables, keep
-    # their wires.
+    # Tear up the nets whose pins lost their access point in an earlier run, with their neighbours
     if {[file exists $drc_report.no_access]} {
         set file [open $drc_report.no_access]
         set listed {}
@@ -289,33 +392,7 @@ proc eco_route {channel drc_report} {
         }
         close $file
 
-        set reach [ord::microns_to_dbu 1.0]
-        set boxes {}
-        foreach net $listed {
-            foreach iterm [$net getITerms] {
-                set box [[$iterm getInst] getBBox]
-                lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-            }
-        }
-        set neighbours {}
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            foreach near $boxes {
-                lassign $near x0 y0 x1 y1
-                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 8} {
-                        dict set neighbours [$net getName] $net
-                    }
-                }
-                break
-            }
-        }
-        foreach net $listed {
-            dict set neighbours [$net getName] $net
-        }
+        set neighbours [eco_access_neighbours $listed]
         dict for {name net} $neighbours {
             incr torn [eco_tear_up [list $net]]
             dict set changed $name $net
