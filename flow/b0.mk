@@ -54,10 +54,14 @@ $(B0_STAGES)/b0_fix.odb: $(B0_STAGES)/b0_eco.odb flow/b0_fix.tcl flow/b0_common.
 # A third round on the second round's extraction, which writes b0_fix.odb again when it finds nothing to change
 # On run b0-fix-1 the second round's own new nets, timed on estimates, left 2 data pins over 75 ps at SS, on one net.
 # Coupling is compared with the first round's extraction, so that only the nets that the second round moved beside a
-# clock net are routed again.
+# clock net are routed again. The nets that the second round listed for pins without access point are torn up from
+# the start: on runs b0-fix-1 and b0-fix-2 the second round's first route stopped on the same register pin
+# (DRT-1231) after 25 to 35 minutes.
 $(B0_STAGES)/b0_fix2.odb: $(B0_STAGES)/b0_fix.odb
 	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=b0_fix_extract IRWELL_EXTRACT_FROM=b0_fix
 	rm -f $(B0_REPORTS)/b0_fix2_drc.rpt.no_access
+	test ! -f $(B0_REPORTS)/b0_fix_drc.rpt.no_access || \
+		cp $(B0_REPORTS)/b0_fix_drc.rpt.no_access $(B0_REPORTS)/b0_fix2_drc.rpt.no_access
 	ECO_RETRY_LOG=$(B0_HOME)/logs/asap7/irwell_opc/base/b0_fix2.log sh scripts/eco_retry.sh $(B0_REPORTS)/b0_fix2_drc.rpt.no_access 3 \
 		$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b0_fix.tcl RUN_LOG_NAME_STEM=b0_fix2 $(B0_SETTINGS) \
 		B0_FROM=b0_fix B0_TO=b0_fix2 B0_COUPLING_BASE=$(B0_HOME)/objects/asap7/irwell_opc/base/b0_eco.spef \
