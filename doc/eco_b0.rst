@@ -103,11 +103,27 @@ RTL, scripts and database are never written. The stage works under
    ECO ran 38 um beside a leaf clock net on the next M2 track, coupled
    3.7 fF onto it, and slowed a flop clock pin from 47.7 to 60.7 ps at TT,
    over sign-off's 60 ps. The rule is taken off once the route is done; the
-   wires keep their spacing. This round bounds each move against the
-   first round's places, not A0's, so a cell resized in both rounds can
-   end more than 2 um from its A0 place (run b0-fix-1: 2.484 um); the
-   project's B0 check measures against A0 and fails it.
-#. ``flow/eco_extract.tcl`` extracts the second round, and
+   wires keep their spacing. The round reads every cell's place from A0's
+   final database and bounds each move from there: a resized cell that
+   would end over 2 um from its A0 place goes back to its old size and
+   place (commit e3e5f6b; run b0-fix-1 bounded moves from the first
+   round's places and left ``wire54876`` 2.484 um from A0's). The drivers
+   of the nets that the round makes or rewires, which are timed on
+   placement estimates, are upsized until every pin of those nets is
+   20 ps under the limit (``B0_ESTIMATE_MARGIN``): on run b0-fix-1 a BUFx2
+   of this round drove ``net61443`` at 56.5 ps on the estimate and 93.8 ps
+   on the routed extraction, where 10 of its 13.6 fF were coupling; over
+   the 525 nets of that round's new cells, the routed transition was 1.36
+   times the estimate at the 99th percentile.
+#. The same script runs a third round on the second round's extraction
+   and writes ``b0_fix2.odb``. It compares coupling with the first round's
+   extraction, so that only nets that the second round's route moved
+   beside a clock net are routed again, and it tears up from the start the
+   nets that the second round listed for pins without access point (on
+   runs b0-fix-1 and b0-fix-2 the second round's first route stopped on
+   the same register pin). A round that finds nothing to change writes its
+   database again as it was, without a route.
+#. ``flow/eco_extract.tcl`` extracts the third round, and
    ``flow/eco_vt.tcl``, A0's post-route Vt swap, reads that extraction
    with B0's constraints and a 75 ps limit: the drivers of data pins within
    5 ps of 75 ps get the same cell in SLVT, and so do the combinational
@@ -120,8 +136,9 @@ RTL, scripts and database are never written. The stage works under
 #. The flow's own final steps write ``6_final.odb``, ``.def``, ``.v`` and
    ``.spef``, and merge ``6_final.gds``, all in
    ``build/b0/results/asap7/irwell_opc/base``. The ECO's report is
-   ``build/b0/reports/asap7/irwell_opc/base/b0_eco.txt``, the second
-   round's ``b0_fix.txt`` and the Vt swap's ``6_1_fill.txt`` beside it.
+   ``build/b0/reports/asap7/irwell_opc/base/b0_eco.txt``, the second and
+   third rounds' ``b0_fix.txt`` and ``b0_fix2.txt`` and the Vt swap's
+   ``6_1_fill.txt`` beside it.
 
 ``make b0-repair`` runs the same script without the route, and leaves the
 legalized block in ``build/b0/b0_legalized.odb``; ``make b0-fix-repair``

@@ -93,8 +93,12 @@ b0_freeze $report
 # connected again inside the incremental global route, so that it gives them new guides, and eco_route tears up
 # their wires with the changed nets (::eco_extra_nets).
 if {[dict size $aggressors] > 0} {
-    create_ndr -name b0_coupling -spacing {M2:M7 *2}
+    # A later round reads a database that already holds the rule
     set rule [$block findNonDefaultRule b0_coupling]
+    if {$rule eq "NULL"} {
+        create_ndr -name b0_coupling -spacing {M2:M7 *2}
+        set rule [$block findNonDefaultRule b0_coupling]
+    }
     lappend ::eco_kept_rules b0_coupling
     dict for {name net} $aggressors {
         $net setNonDefaultRule $rule
