@@ -69,6 +69,7 @@ set before [slew_violator_iterms]
 set_max_transition $vt_limit [current_design]
 clock_emit $report "eco_vt: [llength $before] pins within 5 ps of their $vt_limit ps limit or over it on the ECO's routed wires"
 set swapped 0
+set ::vt_swapped [dict create]
 set drivers [dict create]
 foreach iterm $before {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -106,6 +107,7 @@ dict for {name pin} $drivers {
         continue
     }
     replace_cell [get_cells $name] $faster
+    dict set ::vt_swapped $name [$master getName]
     clock_emit $report "eco_vt: $name [$master getName] to $faster for $pin"
     incr swapped
 }
@@ -157,12 +159,36 @@ for {set pass 1} {$pass <= 3} {incr pass} {
             continue
         }
         replace_cell [get_cells $name] $faster
+        dict set ::vt_swapped $name [$master getName]
         incr changed
     }
     clock_emit $report "eco_vt: setup pass $pass, [dict size $cells] cells on the worst paths of misses under\
         $setup_margin ps at SS, $changed swapped to SLVT, $guarded kept for hold slack under $hold_guard ps"
     if {$changed == 0} break
 }
+
+# Undo the swaps that left a hold path short
+# The guards above read hold slack before the swaps, and a swap speeds up the cell by more than its guard: on run
+# b0-fix-2 the swaps of the drivers and the setup passes left one hold miss of -0.4 ps at FF with B0's constraints
+# (the slew pass had swapped a hold buffer, hold53984, an HB4xp67). A swapped cell whose output has under 2 ps of hold
+# slack after every swap goes back to its flavour, and the check repeats until none is left. On A0's run a0-port-2
+# the Vt stage left 2.5 ps of hold at FF, so no A0 swap goes back.
+set hold_floor 2.0
+for {set round 1} {$round <= 5} {incr round} {
+    set undone 0
+    dict for {name master} $::vt_swapped {
+        set output_pins [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set hold_slack [get_property [lindex $output_pins 0] slack_min]
+        if {$hold_slack eq "" || $hold_slack >= $hold_floor} continue
+        replace_cell [get_cells $name] $master
+        dict unset ::vt_swapped $name
+        clock_emit $report [format "eco_vt: %s back to %s, %.1f ps of hold slack after the swaps" $name $master \
+            $hold_slack]
+        incr undone
+    }
+    if {$undone == 0} break
+}
+clock_emit $report "eco_vt: [dict size $::vt_swapped] cells in SLVT after the hold check"
 
 slack_report $report "after the Vt swap"
 hold_report $report "after the Vt swap"
