@@ -67,26 +67,13 @@ $(B0_STAGES)/b0_fix2.odb: $(B0_STAGES)/b0_fix.odb
 		B0_FROM=b0_fix B0_TO=b0_fix2 B0_COUPLING_BASE=$(B0_HOME)/objects/asap7/irwell_opc/base/b0_eco.spef \
 		B0_REPORT=$(B0_REPORTS)/b0_fix2.txt
 
-# A fourth round on the third round's extraction, in the same way
-# On run b0-fix-2 the third round's route left one hold miss of -0.4 ps at FF (an input port path into
-# slice[2].u_slice.write_back_data[68]), where its repair had left every endpoint 5 ps or more.
-$(B0_STAGES)/b0_fix3.odb: $(B0_STAGES)/b0_fix2.odb
-	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=b0_fix2_extract IRWELL_EXTRACT_FROM=b0_fix2
-	rm -f $(B0_REPORTS)/b0_fix3_drc.rpt.no_access
-	test ! -f $(B0_REPORTS)/b0_fix2_drc.rpt.no_access || \
-		cp $(B0_REPORTS)/b0_fix2_drc.rpt.no_access $(B0_REPORTS)/b0_fix3_drc.rpt.no_access
-	ECO_RETRY_LOG=$(B0_HOME)/logs/asap7/irwell_opc/base/b0_fix3.log sh scripts/eco_retry.sh $(B0_REPORTS)/b0_fix3_drc.rpt.no_access 3 \
-		$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/b0_fix.tcl RUN_LOG_NAME_STEM=b0_fix3 $(B0_SETTINGS) \
-		B0_FROM=b0_fix2 B0_TO=b0_fix3 B0_COUPLING_BASE=$(B0_HOME)/objects/asap7/irwell_opc/base/b0_fix.spef \
-		B0_REPORT=$(B0_REPORTS)/b0_fix3.txt
-
-# Extract the fourth round, then swap to SLVT the drivers of data pins within 5 ps of 75 ps and the cells on the
+# Extract the third round, then swap to SLVT the drivers of data pins within 5 ps of 75 ps and the cells on the
 # worst paths of setup misses at SS, with B0's constraints, as A0's Vt swap does at 100 ps
 # On run b0-route-2 the route left 102 data pins over 75 ps at SS and setup at -3.2 ps: the repair had timed its new
 # nets on placement estimates with a 2 ps margin.
-$(B0_STAGES)/6_1_fill.odb: $(B0_STAGES)/b0_fix3.odb flow/eco_vt.tcl flow/eco_extract.tcl
-	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=b0_fix3_extract IRWELL_EXTRACT_FROM=b0_fix3
-	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=b0_vt IRWELL_VT_FROM=b0_fix3 \
+$(B0_STAGES)/6_1_fill.odb: $(B0_STAGES)/b0_fix2.odb flow/eco_vt.tcl flow/eco_extract.tcl
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=b0_fix2_extract IRWELL_EXTRACT_FROM=b0_fix2
+	$(B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=b0_vt IRWELL_VT_FROM=b0_fix2 \
 		IRWELL_VT_TO=6_1_fill IRWELL_VT_LIMIT=75 IRWELL_SDC=$(CURDIR)/constraints/b0/irwell_opc.sdc
 	cp $(B0_STAGES)/6_1_fill.sdc $(B0_STAGES)/6_final.sdc
 
