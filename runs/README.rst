@@ -305,3 +305,16 @@ one whose files the run used.
      - 0 router violations
      - not reported
      - `b0_fix_1.rst <b0_fix_1.rst>`_
+   * - b0-fix-2
+     - e3e5f6b to f52696d (B0 on a0-port-2, from b0-fix-1's first round);
+       sign-off at 973d2e4
+     - B0 second round (retried once on DRT-1231) and third round on the
+       routed extractions, Vt pass, final steps, B0 check, sign-off (PASS),
+       hand-off views
+     - +16.7 (sign-off, extracted, B0 constraints)
+     - 0
+     - +5.0 (sign-off, extracted, 10 ps uncertainty)
+     - 0
+     - 0 router violations
+     - 10,795
+     - `b0_fix_2.rst <b0_fix_2.rst>`_
