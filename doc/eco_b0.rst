@@ -545,3 +545,13 @@ routed after one retry on a pin without access point (4,092 to 0 markers in
 data pins over 75 ps at SS and no clock pin over 75 ps; 1,872 instances
 added (2.72%). The largest move, 2.484 um, breaks the 2 um bound: the
 second round measures moves from the first round's places, not A0's.
+
+Run b0-fix-2 (``runs/b0_fix_2.rst``), on run a0-port-2 and run b0-fix-1's
+first round, is the first with the third round, the bound from A0's
+places and the upsizing of each round's estimated nets. The second round
+added 213 instances and routed after one retry on the same pin without
+access point (44 nets torn up, 2,692 to 0 markers in 43.2 min); the third
+found 6 slow drivers and 4 nets beside clock nets, added 26 instances and
+routed (708 to 0 markers in 39.4 min). The B0 check read setup +16.7 ps at
+SS, hold +5.0 ps at FF, no data pin over 75 ps, no clock pin over 75 ps,
+1,899 instances added (2.76%) and a largest move of 1.458 um.

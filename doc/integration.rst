@@ -17,7 +17,8 @@ the Vt swap and the finish of commit 44b8e86). The views were built from
 that database by ``make handoff`` and read back, 11 of 11. The tables of
 port timing, reset and scan below still give run a0-eco-7's figures, an
 earlier signed-off A0, and say so; they have not been measured again since.
-Revision B0 is built on run a0-port-2 (run b0-fix-1).
+Revision B0 is built on run a0-port-2 (run b0-fix-2, signed off; its views
+were built by ``make handoff REV=b0`` and read back, 11 of 11).
 
 The views
 ---------
@@ -338,6 +339,7 @@ A0, a0-clock-1     2.35% (16.4 mV), passes    1.95% (13.7 mV), passes   3% a rai
 A0, a0-eco-7       2.32% (16.3 mV), passes    1.95% (13.6 mV), passes   3% a rail
 A0, a0-route-4     2.32% (16.2 mV), passes    2.35% (16.5 mV), passes   3% a rail
 A0, a0-route-2     85.1% (595 mV), fails      53.0%, fails              3% a rail
+B0, b0-fix-2       2.34% (16.4 mV), passes    1.96% (13.7 mV), passes   3% a rail
 B0, b0-fix-1       2.34% (16.4 mV), passes    1.96% (13.7 mV), passes   3% a rail
 ================== ========================== ========================= ==========
 
