@@ -120,7 +120,9 @@ First round
        histograms first.
      - sign-off hold at FF on run a0-eco-7, the signed-off run: no SRAM
        input misses (run a0-route-2: 92 short by up to 8.7 ps); hold
-       buffers 8.03% of cell area by the own checks on run a0-eco-7
+       buffers 8.03% of cell area by the own checks on run a0-eco-7. B0's
+       signed-off run b0-fix-2 added 1,899 instances (2.76% of A0's,
+       against 4%), with hold +5.0 ps at FF at 10 ps uncertainty
    * - R12
      - Decode, priority, completion choice and suppression ahead of the row
        mux and a 330 um wire to slice 3 came to about 1,050 ps at SS.

@@ -121,4 +121,19 @@ REV=a0``: 11 of 11 read-back checks passed, with the same Liberty
 differences as run a0-clock-1 (+1.73 / -1.60 ps at SS at most); the
 ``clk_shader`` pin now loads the views with 10.5 fF (was 20.7 fF).
 
+Release bars
+------------
+
+``signoff run signoff/irwell_opc.toml -j 6 --release --out
+build/signoff/release_a0`` on the same build folder, started at commit
+e3132a9 (the commits since 44b8e86 change only B0's flow files; those
+during the run, only B0's flow files and ``signoff/pending``), about 50 min
+beside B0's third round and finish::
+
+    SIGNOFF PASS irwell_opc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+
+Its first start, with ``--record`` as well, stopped at once: a release
+compares the figures with ``runs/signoff.csv`` and may not write them.
+
 .. image:: images/a0_port_2.png
