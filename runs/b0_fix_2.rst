@@ -202,4 +202,10 @@ a pending row that named no sign-off check, ``b0_largest_move_um``, and
 Power 129.09 mW. ``make handoff REV=b0``: 11 of 11 read-back checks
 (Liberty within +1.73 / -1.61 ps at SS of timing through the block).
 
+``signoff run signoff/irwell_opc_b0.toml -j 12 --release --out
+build/signoff/release_b0`` afterwards, at the same commit with the record
+that the run above wrote (31 min)::
+
+    SIGNOFF PASS irwell_opc_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 .. image:: images/b0_fix_2.png

@@ -18,16 +18,19 @@ design review table and the models.
 ## Status
 
 **A0: run a0-port-2 gives `SIGNOFF PASS` for `irwell_opc` (28 checks;
-figures in `runs/signoff.csv`), and its hand-off views pass all 11
-read-back checks. The project's own checks pass on it apart from clock
-insertion (427.4 ps against 350 ps) and skew over every sink (151.3 ps
-against 80 ps) at SS. Clock-net transition now passes with the
-constraints' BUFx4 driving the clock ports: 67.0 ps at SS, none over
-75 ps. B0 (run b0-fix-1, on run a0-port-2) is built with a second repair
-round: 1,872 instances added (2.72%), setup +16.6 ps at SS and hold +4.7 ps
-at FF in the project's B0 check, 2 data pins over 75 ps at SS, no clock pin
-over 75 ps; but one resized cell now stands 2.484 um from its A0 place,
-over the 2 um bound. B0's sign-off gives `SIGNOFF FAIL` on `electrical` alone (the same 2 pins, 93.8 and 84.7 ps at SS; 28 checks pass); both misses are in `signoff/pending`. No release has been made.**
+figures in `runs/signoff.csv`), and `signoff run --release` on the same
+build gives `SIGNOFF PASS` (29 checks, the record check among them; run at
+commit e3132a9, whose A0 inputs are a0-port-2's). Its hand-off views pass
+all 11 read-back checks. The project's own checks pass on it apart from
+clock insertion (427.4 ps against 350 ps) and skew over every sink
+(151.3 ps against 80 ps) at SS. B0: run b0-fix-2, on run a0-port-2, gives
+`SIGNOFF PASS` for `irwell_opc_b0` at commit 973d2e4 (29 checks): 1,899
+instances added (2.76%), largest move 1.458 um, no data or clock pin over
+75 ps, setup +16.7 ps at SS, hold +5.0 ps at FF with 10 ps uncertainty;
+its hand-off views pass 11 of 11. `signoff run --release` passes for B0 too
+(30 checks, at commit 973d2e4 with that run's record). Release 1.0 is not
+made: `make signoff` has not been run as one command from a clean
+checkout, and A0's own clock insertion and skew targets are missed.**
 
 Run a0-port-2 (record `runs/a0_port_2.rst`) is run a0-rebuild-1's build
 folder continued from its hold pass, as run a0-clock-1 was, with commit
@@ -61,8 +64,8 @@ route). It has not been routed, so `make signoff` at this commit builds a
 tree that no routed run has used, and the extracted skew of that tree is
 not known.
 
-What is open, with its cause, is under Open items; `signoff/pending` lists
-B0's misses.
+What is open, with its cause, is under Open items. `signoff/pending` is
+gone: nothing that sign-off judges is open for either revision.
 
 Figures below name their run. Run a0-port-2's sign-off was run at commit
 44b8e86 in the build folder described above.
@@ -87,7 +90,7 @@ Figures below name their run. Run a0-port-2's sign-off was run at commit
 | DRC | clean | no marker beyond the rules that stock blocks break | a0-port-2 sign-off | met |
 | Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-port-2 own check | met |
 | Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-port-2 own check | met |
-| B0 ECO allowance | at most 4% of A0's instances | 1,872 added (2.72% of 68,835) on run b0-fix-1; 0.112% estimated by the own check on run a0-port-2 | b0-fix-1 B0 check | met |
+| B0 ECO allowance | at most 4% of A0's instances | 1,899 added (2.76% of 68,835) on run b0-fix-2; 0.112% estimated by the own check on run a0-port-2 | b0-fix-2 B0 check | met |
 
 Sign-off's `electrical` check holds A0's clock pins to 100 ps, as its
 report shows (`limit 0.100000` on `clkbuf_*` pins), not to the SDC's
@@ -117,50 +120,62 @@ scan flops and 23,876.2 um2 of macros:
 
 The B0 revision raises hold uncertainty to 10 ps and lowers the transition
 limit to 75 ps, by an ECO on A0's routed database (`make b0`, described in
-`doc/eco_b0.rst`): repair and route of the changed nets, a second repair
-round on the routed extraction (commit dde3042), then A0's Vt swap on the
-second round's extraction with B0's constraints and a 75 ps limit, then
-the final steps. **B0 is not signed off.** Its figures are in `runs/signoff.csv` under `irwell_opc_b0`, and its hand-off views (`make handoff REV=b0`) passed 11 of 11 read-back checks.
+`doc/eco_b0.rst`): repair and route of the changed nets, then a second and
+a third repair round, each on the last routed extraction, then A0's Vt
+swap on the third round's extraction with B0's constraints and a 75 ps
+limit, then the final steps. **B0 is signed off: run b0-fix-2 gives
+`SIGNOFF PASS` (29 checks, commit 973d2e4).** Its figures are in `runs/signoff.csv` under
+`irwell_opc_b0`, and its hand-off views (`make handoff REV=b0`) passed 11
+of 11 read-back checks.
 
-Run b0-fix-1 (record `runs/b0_fix_1.rst`, commit 44b8e86, on run
-a0-port-2's final database, 12 threads):
+Run b0-fix-2 (record `runs/b0_fix_2.rst`, on run a0-port-2's final
+database, 12 threads) took run b0-fix-1's first round as it was, and ran
+the later rounds with commits e3e5f6b to f52696d:
 
-- First round as on run b0-route-3: 1,660 instances added, 621 resized,
-  no unchanged cell moved; its route started with the net that run
-  b0-route-3 had listed for a pin without access point torn up with its
-  neighbours, and converged, 17,772 to 0 markers in 45.3 min (38.7 GB).
-- Second round on the first round's extraction: 15 slow drivers, 11 cells
-  resized, 176 buffers for transition and 36 hold cells (212 instances).
-  Seven nets whose coupling onto a clock net had grown by more than 1 fF
-  (the worst `net60392`, 3.69 fF onto `clknet_leaf_204_clk_shader_regs`)
-  were routed again at twice the minimum spacing. The first route stopped
-  on a pin without access point (DRT-1231, a bank's `read_data[119]`
-  register) after 35 min; the retry tore up 1,098 nets around it and
-  converged, 4,092 to 0 markers in 44.3 min (38.6 GB).
-- The Vt swap left 2 data pins over 75 ps at SS on the flow's extraction
-  (`wire54853/A`, `wire61476/Y`, the latter an input of the second round's
-  buffers, timed on estimates in that round).
+- Later rounds bound every move from A0's places, read from A0's final
+  database (run b0-fix-1 bounded them from the first round's places and
+  left `wire54876` 2.484 um from A0's; it now goes back to its old size).
+- The drivers of the nets that a round makes or rewires are upsized until
+  those nets are 20 ps under the limit on their placement estimates. On
+  run b0-fix-1 a second-round BUFx2 drove `net61443` at 56.5 ps on the
+  estimate and 93.8 ps routed (10 of its 13.6 fF were coupling); over the
+  525 nets of that round's new cells, routed transition was 1.36 times the
+  estimate at the 99th percentile.
+- A third round runs on the second round's extraction and routes what is
+  left: 6 slow drivers and 4 nets that the second round's route had put
+  beside clock nets.
+- After DRT-1231 a macro counts by its pin, not its outline: the second
+  round's retry tore up 44 nets, not 1,098 (its first route still stopped
+  on the same SRAM-fed register pin).
+- Routes: second round 2,692 to 0 markers in 43.2 min (39.8 GB), after one
+  retry; third round 708 to 0 in 39.4 min (38.6 GB).
 
-| B0 figure (run b0-fix-1) | Target | Measured | By | State |
+| B0 figure (run b0-fix-2) | Target | Measured | By | State |
 |---|---|---|---|---|
-| Setup, `func` | not negative at SS with OCV | +16.6 ps at SS, +160.2 TT, +223.2 FF; TNS 0 | own B0 check | met |
+| Setup, `func` | not negative at SS with OCV | +16.7 ps at SS, +160.0 TT, +222.9 FF; TNS 0 | own B0 check; sign-off `slack` | met |
 | Setup, `shift` | not negative | +4,541.0 ps at SS, +4,661.8 TT, +4,729.9 FF | own B0 check | met |
-| Hold, 10 ps uncertainty | not negative | `func` +15.2, +9.5, +4.7 ps; `shift` +21.6, +12.1, +5.1 ps (SS, TT, FF) | own B0 check | met |
-| Data-pin transition | at most 75 ps | 2 pins over at SS, none at TT and FF | own B0 check | missed |
+| Hold, 10 ps uncertainty | not negative | `func` +15.3, +9.5, +5.0 ps; `shift` +21.6, +12.1, +5.1 ps (SS, TT, FF) | own B0 check; sign-off `slack` | met |
+| Data-pin transition | at most 75 ps | none over at any corner | own B0 check; sign-off `electrical` | met |
 | Clock-net transition | at most 75 ps | 67.1 ps at SS, 61.9 TT, 61.7 FF, none over | own B0 check | met |
-| Instances added | at most 4% of A0's | 1,872 (2.72% of 68,835 standard cells and macros) | own B0 check | met |
-| Largest move of an A0 cell | at most 2 um | 2.484 um (`wire54876`, resized in both rounds) | own B0 check | missed |
-| SLVT share | at most 35% | 5.0% | own check | met |
+| Instances added | at most 4% of A0's | 1,899 (2.76% of 68,835 standard cells and macros) | own B0 check | met |
+| Largest move of an A0 cell | at most 2 um | 1.458 um (`place47074`, a first-round move) | own B0 check | met |
+| SLVT share | at most 35% | 4.96% of cells | own check | met |
 | Hold buffers | under 10% of cell area | 7.64% | own check | met |
-| Static IR drop | at most 3% a rail | 2.34% on VDD (16.4 mV), 1.96% on VSS (13.7 mV) | B0 sign-off | met |
-| Flop clock pins at TT (sign-off `clocks`) | at most 60 ps | 52.4 ps (run b0-route-3: 60.7 ps) | B0 sign-off | met |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` at commit 44b8e86: 28 checks pass (`slack` setup +16.6 ps at SS, hold +4.7 ps at FF; `frozen`, `equiv`, `rtl`, `clocks`, `ir`, `drc`, `lvs`); `electrical` fails on `wire54853/A` 93.8 ps and `wire61476/Y` 84.7 ps at SS | B0 sign-off | missed (pending) |
+| Static IR drop | at most 3% a rail | 2.34% on VDD (16.4 mV), 1.96% on VSS (13.7 mV); power 129.1 mW | B0 sign-off | met |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at commit 973d2e4, 29 checks: `slack` setup +16.7 ps at SS and hold +5.0 ps at FF; `electrical` worst data pin `place49615/A` 73.5 ps at SS; `clocks` flop clock pins 52.4 ps at TT (at most 60), port skew 38.2 ps at SS; `frozen` 0 changes to ports, pins, pin order, outline, clock tree and logic; `equiv`, `rtl`, `drc`, `lvs` | B0 sign-off | met |
 
-The largest move is a fault of the second round: it bounds moves against
-the first round's places, so a cell that both rounds resized and moved
-(`wire54876`, 1.512 um in the second) can pass 2 um from its A0 place. The
-fix is to legalize the second round's resized cells against A0's places;
-it has not been written or run.
+The Vt stage's own timing, which reads only the extraction, showed one hold
+miss of -0.4 ps at FF on an input port path (`wb_data[324]` to
+`slice[2].u_slice.write_back_data[68]`). The B0 check, sign-off, and a
+repair session that estimates every net before it reads the extraction
+read the same database at +5.0 ps. The cause of the difference was not
+traced; a fourth round added for it (commit 8154a37) was stopped before
+its route and taken out again.
+
+Run b0-fix-1 (record `runs/b0_fix_1.rst`, commit 44b8e86) came before,
+with the second round alone: 1,872 instances added, 2 data pins over
+75 ps at SS on one net of the second round, and `wire54876` 2.484 um from
+its A0 place; its sign-off failed on `electrical` alone.
 
 Run b0-route-3 (record `runs/b0_route_3.rst`, on run a0-clock-1) and run
 b0-route-2 (record `runs/b0_route_2.rst`, on run a0-rebuild-1) came
@@ -195,12 +210,12 @@ GNU make. The Murphi models also need Debian's `rumur`.
 | `make cts-trial CTS_TRIAL=NAME CTS_TRIAL_ARGS='...'` | builds a clock tree on the placed database with other tree arguments and reports insertion and skew |
 | `make checks SPEF=...` | the project's own checks on the latest database (scan shift, X after reset, clock tree, SLVT, hold buffers, outline, B0 ECO estimate); give the routed SPEF to time extracted wires |
 | `make eco` | on the extracted wires of the routed database: brings groups of port registers to their clock's mean arrival, repairs clock nets over 75 ps, slew and hold, places the edits with no unchanged cell moved and routes them, into `5_4_eco.odb`; routes again up to three times while the router stops on pins without access point, keeping each attempt's log |
-| `make eco-repair` | the ECO's repair and route alone, keeping the nets that earlier tries listed for pins without access point; a listed net is torn up with the small nets of the cells within 1 um of it |
+| `make eco-repair` | the ECO's repair and route alone, keeping the nets that earlier tries listed for pins without access point; a listed net is torn up with the small nets of the cells, and of the macro pins, within 1 um of it |
 | `make eco-hold` | repairs hold once more on the extraction of the ECO's routed database and routes the new cells, into `5_4_eco_hold.odb`, with the same retries |
 | `make eco-clock` | repairs the clock nets still over 75 ps on the extraction of the hold pass's routed database (a buffer halfway to the slow loads; for a clock port's net, one buffer halfway to its farthest load) and routes the new cells, into `5_4_eco_clock.odb`, with the same retries |
 | `make eco-vt` | swaps to SLVT, at the same size and layout, the drivers of data pins still within 5 ps of 100 ps after the clock pass's route (unless their output has under 5 ps of hold slack), and the combinational cells on the worst path of each setup miss under 15 ps at SS, into `5_5_eco_vt.odb` |
 | `make finish` | the flow's final report and GDS from `5_5_eco_vt.odb`, and the routed timing and layout picture |
-| `make b0` | builds the B0 revision from A0's final database under `build/b0/`: repair and route, a second repair round on the routed extraction (nets that coupled more than 1 fF more onto a clock net routed again at twice the spacing), then the Vt swap at 75 ps on the second round's extraction, then the final steps |
+| `make b0` | builds the B0 revision from A0's final database under `build/b0/`: repair and route, then a second and a third repair round, each on the last routed extraction (moves bounded from A0's places; the drivers of a round's own nets upsized to 20 ps under the limit on their estimates; nets that coupled more than 1 fF more onto a clock net routed again at twice the spacing; a round with nothing to change writes its database again), then the Vt swap at 75 ps on the third round's extraction, then the final steps |
 | `make coupling-selftest` | shows that the coupling list names a net whose coupling onto a clock net grew by 2 fF, and fails on a SPEF without nets |
 | `make b0-checks` | the B0 figures that sign-off does not measure (instances added, largest move, clock-net transition at SS, TT and FF) |
 | `make handoff` | writes and reads back GDS, netlist, LEF abstract, Liberty at SS, TT and FF, SPEF and SDC under `build/handoff/` |
@@ -240,20 +255,26 @@ of the ECO route retry and of the B0 coupling list (each is seen to fail on a ba
   fb119ef spreads 38.0 ps on estimates after the tree step (run
   a0-balance-1) and needs its detailed route, ECO and sign-off (about five
   hours from its global route, which is kept in the build cache only).
-- B0: not signed off (see B0 ECO). Two data pins over 75 ps at SS after the
-  second round, whose own new nets are timed on estimates; and the second
-  round bounds moves against the first round's places, so one cell stands
-  2.484 um from its A0 place. Both are in `signoff/pending`.
-- B0's hand-off views are built from run b0-fix-1 (`make handoff REV=b0`, 11 of 11 read-back checks), but B0 is not signed off.
+- B0's rounds repair on estimates for the nets they make, and each route
+  leaves a little: run b0-fix-2's second round left 6 slow drivers for the
+  third (the third left none after the Vt swap). Timing that reads only the
+  extraction (the Vt stage's report, a probe) shows one hold miss of
+  -0.4 ps at FF on the port path `wb_data[324]` where the B0 check and
+  sign-off read +5.0 ps; the cause of the difference is not traced.
 - Release 1.0: not made. `make signoff` has not been run as one command
-  from a clean checkout (about nine hours, more than a working session:
-  synthesis to placement 42 min, tree 15, global route 109, detailed route
-  163, ECO 40 to 180, hold pass 40, clock pass 41, Vt swap 3, finish 18,
-  sign-off 23 at 12 cores), and `signoff run --release` has not been run.
+  from a clean checkout (about nine hours for A0, more than a working
+  session: synthesis to placement 42 min, tree 15, global route 109,
+  detailed route 163, ECO 40 to 180, hold pass 40, clock pass 41, Vt swap
+  3, finish 18, sign-off 23 at 12 cores; B0 adds about 3 hours: first
+  round 60 min, second 55 to 110 with its retry, third 47, Vt and finish
+  16). `signoff run --release` passes for both
+  revisions on their signed-off builds (A0 29 checks, B0 30).
 - The ECO's route still stops on pins without access point (DRT-1231), on
   nets it did not change; each retry reruns the repair and costs 33 to 60
-  minutes. The neighbour tear-up of commit 67f44f2 got run a0-rebuild-1's
-  fourth try through.
+  minutes. B0's second round stopped so on runs b0-fix-1 and b0-fix-2 at
+  the same register pin, fed by an SRAM; the third round now tears that
+  net up from the start. Around a listed net, a macro now counts by its
+  pins, not its outline (44 nets torn up instead of 1,098).
 - The ECO places added cells in the nearest free sites, which on this
   block lie in a few columns (x = 168.5 and 207.1 um around slice 1), so a
   buffer meant for the middle of a net can land 16 to 20 um away; the
