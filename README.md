@@ -168,9 +168,9 @@ The Vt stage's own timing, which reads only the extraction, showed one hold
 miss of -0.4 ps at FF on an input port path (`wb_data[324]` to
 `slice[2].u_slice.write_back_data[68]`). The B0 check, sign-off, and a
 repair session that estimates every net before it reads the extraction
-read the same database at +5.0 ps. The cause of the difference was not
-traced; a fourth round added for it (commit 8154a37) was stopped before
-its route and taken out again.
+find no hold miss on it (worst +5.0 ps at FF). The cause of the difference
+was not traced; a fourth round added for it (commit 8154a37) was stopped
+before its route and taken out again (commit b756baa).
 
 Run b0-fix-1 (record `runs/b0_fix_1.rst`, commit 44b8e86) came before,
 with the second round alone: 1,872 instances added, 2 data pins over
