@@ -98,7 +98,7 @@ report shows (`limit 0.100000` on `clkbuf_*` pins), not to the SDC's
 check. Power at sign-off was 128.9 mW. The A0 hand-off views of run
 a0-port-2 (`make handoff REV=a0`) were built and read back: 11 of 11
 checks passed. `.ci/run` passed (10 of 10) on a clean clone of commit
-ca20b86 with 3 cores in about 37 min, beside B0's route.
+2754517 with 3 cores in about 40 min, beside B0's release run (later commits change documents only).
 
 ## RTL freeze
 
