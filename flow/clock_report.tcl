@@ -395,3 +395,171 @@ proc slew_violator_iterms {} {
     }
     return $iterms
 }
+
+# Read the late arrival at SS of every flop and SRAM clock pin of clk_shader, in ps, as {pin time}
+# The constraints derate late cell and wire delays by 1.05 (environment.sdc); the times are divided by that, so that
+# they are those of the project's clock check, which times the tree without derates.
+proc clock_sink_times {} {
+    set derate 1.05
+    sta::worst_slack_cmd max
+    set found {}
+    foreach pin [clock_sinks] {
+        if {$pin eq ""} continue
+        set arrivals [clock_arrivals $pin max]
+        if {![dict exists $arrivals clk_shader,slow]} continue
+        lappend found [list $pin [expr {[sta::time_sta_ui [dict get $arrivals clk_shader,slow]] / $derate}]]
+    }
+    if {![llength $found]} {
+        error "clock_sink_times: no clk_shader sink reached"
+    }
+    return $found
+}
+
+# Report the latest and earliest of the sink times, and return the latest
+proc clock_window_line {channel label sinks} {
+    set order [lsort -real -index 1 $sinks]
+    lassign [lindex $order 0] first earliest
+    lassign [lindex $order end] last latest
+    clock_emit $channel [format "window: %s, %d sinks, latest %.1f ps (%s), earliest %.1f ps (%s), spread %.1f ps" \
+        $label [llength $sinks] $latest [get_full_name $last] $earliest [get_full_name $first] [expr {$latest - $earliest}]]
+    return $latest
+}
+
+# Delay the sinks of clk_shader that stand too far before the latest, on the routed extraction
+# The specification holds every sink, SRAMs included, within 80 ps of skew and 350 ps of insertion, and the project's
+# clock check measures them on the extraction. The tree was balanced on placement estimates, which were up to 38 ps
+# off at a sink: on run a0-depth-1's routed extraction, before the ECO, seven preload, uniform and reset-synchronizer
+# registers stood at 256 ps and sixteen bank command registers at 260 to 270 ps, against a latest sink at 360.8 ps.
+# The latest sink of the first pass is the cap, which no move may pass. Each sink more than 70 ps before the cap
+# (10 ps inside the limit) moves, with the other such sinks of its clock net, behind a BUFx2 at their centre, which
+# drives them alone. The passes repeat on the new arrivals (the new nets on placement estimates, every other net on the
+# extraction): a group still early gets another buffer ahead, and a group that a buffer took to within 5 ps of the cap
+# gets its buffer upsized (BUFx4, BUFx6f, BUFx12), or, past BUFx12 or in the last pass, put back on its old net. A
+# trial on the extraction before run a0-depth-1's ECO, where thousands of sinks stood under the floor, took the latest
+# sink from 360.8 to 375.4 ps with BUFx2 alone: a BUFx2 with 20 registers on it adds far more than one with two. A
+# latest sink over 350 ps is reported and left: no buffer makes a sink earlier. Returns the number of buffers added;
+# they are named clk<prefix>w_N and their nets clknet_<prefix>w_N.
+proc clock_window_remove {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+# Hang the buffers that drive sinks later than 345 ps (5 ps inside the limit) from the net ahead of their driver
+# Only a buffer whose driver is a buffer too moves, so that it skips one buffer stage (about 20 ps at SS) and keeps
+# its loads. On run a0-depth-1's ECO extraction the latest sink was slice[1].u_slice.bank[1]'s SRAM at 348.9 ps,
+# behind clkeco_1, which the ECO's clock repair had put beside that SRAM chain's last buffer, clkbuf_sram_5_0.
+# Returns the number of buffers moved.
+proc clock_window_late {channel sinks} {
+    set moved [dict create]
+    foreach sink $sinks {
+        lassign $sink pin time
+        if {$time <= 345.0} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {[dict exists $moved [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+        set input [$buffer findITerm A]
+        set parent [[$input getNet] getFirstOutput]
+        if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+        set above [[[$parent getInst] findITerm A] getNet]
+        set skipped [$parent getInst]
+        set between [$parent getNet]
+        clock_emit $channel [format "window: %s at %.1f ps; %s moved from %s to %s, ahead of %s" [get_full_name $pin] $time \
+            [$buffer getName] [$between getName] [$above getName] [$skipped getName]]
+        $input disconnect
+        $input connect $above
+        dict set moved [$buffer getName] 1
+        # A skipped buffer left without loads goes
+        if {[llength [$between getITerms]] == 1} {
+            clock_emit $channel "window: [$skipped getName] drives nothing now, removed"
+            odb::dbInst_destroy $skipped
+            odb::dbNet_destroy $between
+        }
+    }
+    return [dict size $moved]
+}
+proc clock_window_repair {channel prefix spef} {
+    set block [ord::get_db_block]
+    set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    set added 0
+    set last 4
+    for {set pass 0} {$pass <= $last} {incr pass} {
+        set sinks [clock_sink_times]
+        set latest [clock_window_line $channel "pass $pass" $sinks]
+        if {$pass == 0 && [clock_window_late $channel $sinks]} {
+            estimate_parasitics -placement
+            foreach corner {slow fast} {
+                read_spef -corner $corner $spef
+            }
+            set sinks [clock_sink_times]
+            set latest [clock_window_line $channel "pass $pass, after the late moves" $sinks]
+        }
+        if {$pass == 0} {
+            set cap $latest
+            set floor [expr {$cap - 70.0}]
+            if {$cap > 350.0} {
+                clock_emit $channel [format "window: latest sink %.1f ps over the 350 ps insertion limit, left" $cap]
+            }
+        }
+        # Group the early sinks by clock net, and find the window buffers that took their sinks near the cap
+        set early [dict create]
+        set near [dict create]
+        foreach sink $sinks {
+            lassign $sink pin time
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$time < $floor} {
+                dict lappend early [$net getName] $iterm
+            } elseif {$time > $cap - 5.0} {
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [string match "clk${prefix}w_*" [[$driver getInst] getName]]} {
+                    dict set near [[$driver getInst] getName] $time
+                }
+            }
+        }
+        if {![dict size $early] && ![dict size $near]} break
+        dict for {name time} $near {
+            set buffer [$block findInst $name]
+            set next [expr {[lsearch -exact $sizes [[$buffer getMaster] getName]] + 1}]
+            if {$pass == $last || $next >= [llength $sizes]} {
+                clock_window_remove $buffer
+                clock_emit $channel [format "window: %s took a sink to %.1f ps, removed" $name $time]
+            } else {
+                replace_cell [get_cells $name] [lindex $sizes $next]
+                clock_emit $channel [format "window: %s took a sink to %.1f ps, upsized to %s" $name $time [lindex $sizes $next]]
+            }
+        }
+        if {$pass < $last} {
+            set master [[ord::get_db] findMaster [lindex $sizes 0]]
+            dict for {name loads} $early {
+                # A net that a removed buffer drove is gone; its sinks wait for the next pass
+                set net [$block findNet $name]
+                if {$net eq "NULL"} continue
+                lassign [clock_group_centre $loads] x y
+                clock_buffer_loads $net $master "clk${prefix}w_$added" "clknet_${prefix}w_$added" $x $y $loads
+                clock_emit $channel [format "window: %d sinks of %s behind clk%sw_%d" [llength $loads] $name $prefix $added]
+                incr added
+            }
+        } elseif {[dict size $early]} {
+            clock_emit $channel "window: [dict size $early] nets with sinks under the floor left after the last pass"
+        }
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner $spef
+        }
+    }
+    set kept 0
+    foreach inst [$block getInsts] {
+        if {[string match "clk${prefix}w_*" [$inst getName]]} {
+            incr kept
+        }
+    }
+    clock_emit $channel "window: $added buffers added, $kept kept"
+    return $kept
+}

@@ -7,7 +7,9 @@
 # buffers. Their names start clkfix_, so that they differ from the ECO's. A database without a slow clock net is
 # written unchanged. The SDC's driving cell drives the clock ports, so the nets of the ports are judged as well: on
 # run a0-clock-1 the clk_shader port net drove the two root buffers at 96.1 and 83.0 ps at SS, and this pass now
-# puts a buffer halfway between the pin and the farthest load (clock_port_buffer).
+# puts a buffer halfway between the pin and the farthest load (clock_port_buffer). The pass then delays the sinks of
+# clk_shader that stand more than 70 ps before the latest on the extraction (clock_window_repair), whose buffers are
+# named clkfixw_.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_hold.odb 5_4_eco_hold.sdc
@@ -49,6 +51,14 @@ set slow_before [clock_slow_pins $report "before the clock pass"]
 eco_snapshot
 clock_net_repair $report fix
 
+# Time the new clock nets on estimates and every other net on the extraction, then bring the early sinks into the
+# window (clock_window_repair in flow/clock_report.tcl)
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+clock_window_repair $report fix $spef
+
 # Route the new buffers, or keep the database as it is when there were none
 set added 0
 set resized 0
@@ -58,14 +68,11 @@ foreach inst [$block getInsts] {
         resized { incr resized }
     }
 }
-clock_emit $report "eco_clock: $added cells added and $resized resized by the clock pass"
-if {$added + $resized > 0} {
-    # Time the new clock nets on estimates and every other net on the extraction, and repair hold on the sinks
-    # behind the new buffers
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+# The window step may also move a buffer to another net, or remove one, without adding a cell
+set changed [dict size [eco_changed_nets]]
+clock_emit $report "eco_clock: $added cells added, $resized resized and $changed nets changed by the clock pass"
+if {$changed > 0} {
+    # Repair hold on the sinks behind the new buffers, on the parasitics of the window step
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 10 -verbose
     eco_place $report
 
@@ -88,5 +95,6 @@ eco_extract $::env(OBJECTS_DIR)/5_4_eco_clock.spef
 slack_report $report "after the clock pass"
 hold_report $report "after the clock pass"
 clock_slow_pins $report "after the clock pass"
+clock_window_line $report "after the clock pass" [clock_sink_times]
 repair_count $report
 close $report
