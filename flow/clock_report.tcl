@@ -396,18 +396,25 @@ proc slew_violator_iterms {} {
     return $iterms
 }
 
-# Read the late arrival at SS of every flop and SRAM clock pin of clk_shader, in ps, as {pin time}
-# The constraints derate late cell and wire delays by 1.05 (environment.sdc); the times are divided by that, so that
-# they are those of the project's clock check, which times the tree without derates.
+# Read the late and early arrivals at SS of every flop and SRAM clock pin of clk_shader, in ps, as {pin late early}
+# The constraints derate late cell and wire delays by 1.05 and early ones by 0.95 (environment.sdc); the times are
+# divided by those, so that they are those of the project's clock check, which times the tree without derates and
+# takes the skew from the latest late arrival to the earliest early one. On run a0-depth-1's ECO database the early
+# arrival of a sink stood 5 to 16 ps before its late one there.
 proc clock_sink_times {} {
-    set derate 1.05
     sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     set found {}
     foreach pin [clock_sinks] {
         if {$pin eq ""} continue
-        set arrivals [clock_arrivals $pin max]
-        if {![dict exists $arrivals clk_shader,slow]} continue
-        lappend found [list $pin [expr {[sta::time_sta_ui [dict get $arrivals clk_shader,slow]] / $derate}]]
+        set late [clock_arrivals $pin max]
+        set early [clock_arrivals $pin min]
+        if {![dict exists $late clk_shader,slow]} continue
+        if {![dict exists $early clk_shader,slow]} {
+            error "clock_sink_times: no early arrival at [get_full_name $pin]"
+        }
+        lappend found [list $pin [expr {[sta::time_sta_ui [dict get $late clk_shader,slow]] / 1.05}] \
+            [expr {[sta::time_sta_ui [dict get $early clk_shader,slow]] / 0.95}]]
     }
     if {![llength $found]} {
         error "clock_sink_times: no clk_shader sink reached"
@@ -417,9 +424,8 @@ proc clock_sink_times {} {
 
 # Report the latest and earliest of the sink times, and return the latest
 proc clock_window_line {channel label sinks} {
-    set order [lsort -real -index 1 $sinks]
-    lassign [lindex $order 0] first earliest
-    lassign [lindex $order end] last latest
+    lassign [lindex [lsort -real -index 1 $sinks] end] last latest
+    lassign [lindex [lsort -real -index 2 $sinks] 0] first - earliest
     clock_emit $channel [format "window: %s, %d sinks, latest %.1f ps (%s), earliest %.1f ps (%s), spread %.1f ps" \
         $label [llength $sinks] $latest [get_full_name $last] $earliest [get_full_name $first] [expr {$latest - $earliest}]]
     return $latest
@@ -429,15 +435,15 @@ proc clock_window_line {channel label sinks} {
 # The specification holds every sink, SRAMs included, within 80 ps of skew and 350 ps of insertion, and the project's
 # clock check measures them on the extraction. The tree was balanced on placement estimates, which were up to 38 ps
 # off at a sink: on run a0-depth-1's routed extraction, before the ECO, seven preload, uniform and reset-synchronizer
-# registers stood at 256 ps and sixteen bank command registers at 260 to 270 ps, against a latest sink at 360.8 ps.
-# The latest sink of the first pass is the cap, which no move may pass. Each sink more than 70 ps before the cap
-# (10 ps inside the limit) moves, with the other such sinks of its clock net, behind a BUFx2 at their centre, which
+# registers stood at 256 ps and sixteen bank command registers at 260 to 270 ps, against a latest sink at 360.8 ps
+# (late arrivals). After the late moves (clock_window_late), the latest sink is the cap, which no move may pass. Each
+# sink whose early arrival stands more than 70 ps before the cap (10 ps inside the limit) moves, with the other such sinks of its clock net, behind a BUFx2 at their centre, which
 # drives them alone. The passes repeat on the new arrivals (the new nets on placement estimates, every other net on the
 # extraction): a group still early gets another buffer ahead, and a group that a buffer took to within 5 ps of the cap
 # gets its buffer upsized (BUFx4, BUFx6f, BUFx12), or, past BUFx12 or in the last pass, put back on its old net. A
 # trial on the extraction before run a0-depth-1's ECO, where thousands of sinks stood under the floor, took the latest
 # sink from 360.8 to 375.4 ps with BUFx2 alone: a BUFx2 with 20 registers on it adds far more than one with two. A
-# latest sink over 350 ps is reported and left: no buffer makes a sink earlier. Returns the number of buffers added;
+# latest sink over 350 ps after the late moves is reported and left. Returns the number of buffers added;
 # they are named clk<prefix>w_N and their nets clknet_<prefix>w_N.
 proc clock_window_remove {buffer} {
     set input [[$buffer findITerm A] getNet]
@@ -511,10 +517,10 @@ proc clock_window_repair {channel prefix spef} {
         set early [dict create]
         set near [dict create]
         foreach sink $sinks {
-            lassign $sink pin time
+            lassign $sink pin time early_time
             set iterm [sta::sta_to_db_pin $pin]
             set net [$iterm getNet]
-            if {$time < $floor} {
+            if {$early_time < $floor} {
                 dict lappend early [$net getName] $iterm
             } elseif {$time > $cap - 5.0} {
                 set driver [$net getFirstOutput]
