@@ -330,13 +330,15 @@ one whose files the run used.
      - not measured
      - `a0_trial_tree_depth.rst <a0_trial_tree_depth.rst>`_
    * - a0-depth-1
-     - 9dbbdaa (placement of a0-rebuild-1)
-     - clock tree of trial m2, global route, detailed route; see the record
-       for the stage reached
-     - +6.3 (global route repair, estimate)
+     - 9dbbdaa (placement of a0-rebuild-1) through detailed route; 3841533
+       for the ECO and hold pass; 3a9d6c7 for the clock pass with the
+       window step, Vt swap, finish, checks and sign-off
+     - GDS and sign-off; project's checks 14 of 14, clock insertion
+       344.7 ps and skew 69.5 ps at SS (extracted)
+     - +37.7 (routed, extracted, func)
      - 0
-     - met at 10 ps margin by repair (global route, estimate)
+     - +5.8 (routed, extracted, func)
      - 0
-     - see record
-     - not measured
+     - 0 router violations; sign-off in the record
+     - 10,497.3
      - `a0_depth_1.rst <a0_depth_1.rst>`_

@@ -12,6 +12,16 @@ set after the clone's, in stage order: the first start re-ran synthesis,
 because the clone's files were newer, and was stopped within a minute (the
 one file it rewrote, ``1_1_yosys_canonicalize.rtlil``, came out the same).
 
+A second session took the build on from the post-route ECO: the ECO and
+its hold pass at commit 3841533, then the clock pass with the new window
+step, the Vt swap, the finish, the project's checks and sign-off at commit
+3a9d6c7, all at 12 threads in the same build folder. It is the first A0
+build whose clock insertion (344.7 ps) and skew (69.5 ps) meet the
+specification on the project's check.
+
+.. image:: images/a0_depth_1.png
+   :width: 600
+
 Clock tree
 ----------
 
@@ -132,8 +142,8 @@ upsized to BUFx24), and the estimate reads such multi-load nets at under
 half their extracted slew. Run a0-trial-cts-split had seen the same on a
 register leaf (126 ps estimated, 170 extracted).
 
-State at the end of the session
--------------------------------
+First session's stop
+--------------------
 
 The post-route ECO's repair put 23 buffers in the clock paths of port
 registers (four late groups hung higher up the tree, early groups behind
@@ -143,24 +153,214 @@ moved). Its first route stopped on DRT-1231 at
 ``slice[2].u_slice.collector[1].source[2].slot[90]$_DFF_P_/SE``, as ECO
 routes on earlier runs did. Its retry (the listed net and its neighbours
 torn up) repaired again and stood at 849 markers after its route's first
-iteration when it was stopped, to land this session's work. Nothing after the detailed route and its extraction is
-measured: the ECO, hold and clock passes, the Vt swap, the finish, the
-project's checks and sign-off. No GDS exists, so no layout picture is
-committed. The build is kept in the build cache only.
+iteration when it was stopped, to land that session's work.
 
-What the figures say for the next run
--------------------------------------
+Post-route ECO
+--------------
 
-- The skew over every sink is set after the route, not at the tree step:
-  estimate and extraction differ by up to 37 ps either way at a sink, and
-  the spread of the bulk (268 to 356 ps) already exceeds 80 ps before the
-  ECO. A balance on the extraction, in the post-route ECO, is the next
-  step: the ECO's port-register step already moves groups of port registers
-  by their extracted arrivals.
-- The gate-level nets of the macro tree need a lower slew bound on the
-  estimate than 75 ps (their extraction read more than twice the estimate),
-  or a buffer halfway at the tree step.
-- ``IRWELL_BALANCE_MIXED=1`` lifted the nine bank command registers that
-  stand early in trial mixed, on the estimate. Why the seven preload, uniform
-  and reset registers stand at 248 ps (284 ps on the estimate) was not
-  traced.
+The run went on in the next session from the ECO's extraction, in the same
+build folder and at 12 threads, with ``make eco-repair`` at commit 3841533
+(its flow files are those of commit 9dbbdaa, apart from clock and ECO code
+that the shared clock-buffer procedure of commit 05cc738 reorganized: the
+port buffer and the clock-net repair ran from that procedure here for the
+first time). The list of nets without access point kept the net of the
+first try (``net49448``), so the repair tore up 169 nets around it before
+the route.
+
+The repair was the same as in the stopped try: 23 buffers in the clock
+paths of port registers, 11 buffers on 10 clock nets over 75 ps (among them
+``clknet_2_0__leaf_clk_shader`` at 182.6 ps and
+``clknet_2_2__leaf_clk_shader`` at 165.6 ps, each split halfway to its slow
+loads), two slow data drivers upsized, 153 cells added, largest move
+0.270 um, no unchanged cell moved. The route converged::
+
+    Markers by iteration    849   36   24   0
+    Stage time              62.6 min (repair and legalization included)
+
+On the ECO's own extraction after its route (``5_4_eco.txt``)::
+
+    slack slow setup clk_shader WNS    -25.3 ps  TNS      -25.3 ps  failing      1
+    slack fast hold  clk_shader WNS      2.3 ps  TNS        0.0 ps  failing      0
+    slew after the ECO: 0 pins over their limit
+    port registers after the ECO, clk_shader: 3107 at 321.6 ps mean, -29.9 to +31.8 ps from it
+
+The one setup miss is in the flow's own view only: ``scan_mode`` to
+``slice[3].u_slice.slot_select[15]`` (a probe's report at SS reads -22.1 ps
+for it in group clk_shader, and -60.3 ps in the path-delay group, with
+``max_delay`` 1000). The flow's constraints leave ``scan_mode`` free so that
+repair sees the shift paths; sign-off's modes hold it constant, so the path
+does not exist there. Run a0-rebuild-1's ECO showed the same kind of path.
+
+A probe of the ECO's routed database with its extraction (SS, the port
+driven by the constraints' BUFx4, as the project's check times it) reads::
+
+                                   before the ECO   after the ECO
+    latest sink (late arrival)          360.8            348.9
+    earliest sink (early arrival)       247.9            270.8
+    skew, latest late to earliest early 112.9             78.2
+
+The split of the two long gate-level nets brought slices 0 and 3 back to
+the others (slice 0's collectors from 358 to 342 ps at the latest), and the
+port-register step lifted the preload and reset registers. The latest sink
+is now ``slice[1].u_slice.bank[1]``'s SRAM at 348.9 ps: the clock repair
+hung it behind ``clkeco_1``, beside the last buffer of its SRAM chain
+(``clkbuf_sram_5_0``), 19 ps later than before the ECO (329.7 ps). The
+earliest are nine bank command registers of slices 2 and 3 at 270.8 to
+272.7 ps (early arrival).
+
+Hold pass
+---------
+
+``make eco-hold`` (same commit) added 7 hold cells for the FF misses under
+the flow's hold margin (worst +2.3 ps before) and routed their 14 nets: 7,
+then 0 markers, 51.1 min, almost all of it the router's set-up of the whole
+block. FF hold then read +5.1 ps and SS setup was unchanged.
+
+Clock pass with the window step
+-------------------------------
+
+Commits 2b3fd8d and 3a9d6c7 add a window step to the clock pass
+(``clock_window_repair`` in ``flow/clock_report.tcl``): on the routed
+extraction, a buffer that drives a sink later than 345 ps is hung one
+buffer stage higher, and the sinks whose early arrival stands more than
+70 ps before the latest move behind a BUFx2 at their centre, pass by pass.
+Times are divided by the constraints' derates (1.05 late, 0.95 early), so
+that they are the project's check's. Before the run, the step was tried on
+the ECO's database in a scratch session without a route, and on the
+extraction before the ECO, where thousands of sinks stood under the floor
+and BUFx2 on groups of 20 registers took the latest sink from 360.8 to
+375.4 ps; the step now upsizes or removes a buffer that takes its sinks to
+within 5 ps of the cap.
+
+``make eco-clock`` at commit 3a9d6c7 (``5_4_eco_clock.txt``)::
+
+    eco_clock: 0 clock pins over 75 ps before the clock pass
+    window: pass 0, 11901 sinks, latest 348.9 ps (slice[1].u_slice.bank[1].u_bank.u_sram.u_macro/clk), earliest 270.8 ps (slice[2].u_slice.bank[0].u_bank.command_address[0]$_DFF_P_/CLK), spread 78.2 ps
+    window: slice[1].u_slice.bank[1].u_bank.u_sram.u_macro/clk at 348.9 ps; clkeco_1 moved from clknet_sram_5_0 to clknet_leaf_231_clk_shader_regs, ahead of clkbuf_sram_5_0
+    window: clkbuf_sram_5_0 drives nothing now, removed
+    window: pass 0, after the late moves, 11901 sinks, latest 344.7 ps (u_uniform.bank[1].u_sram.u_macro/clk), earliest 270.3 ps (slice[2].u_slice.bank[0].u_bank.command_address[0]$_DFF_P_/CLK), spread 74.4 ps
+    window: 4 sinks of clknet_leaf_231_clk_shader_regs behind clkfixw_0
+    window: 5 sinks of clknet_leaf_216_clk_shader_regs behind clkfixw_1
+    window: pass 1, 11901 sinks, latest 344.7 ps (u_uniform.bank[1].u_sram.u_macro/clk), earliest 275.3 ps (u_arbiter.bank_route_delay[7]$_SDFF_PN0_/CLK), spread 69.5 ps
+    eco_clock: 2 cells added, 0 resized and 4 nets changed by the clock pass
+    ...
+    slack slow setup clk_shader WNS    -22.1 ps  TNS      -22.1 ps  failing      1
+    slack fast hold  clk_shader WNS      5.1 ps  TNS        0.0 ps  failing      0
+    eco_clock: 0 clock pins over 75 ps after the clock pass
+    window: after the clock pass, 11901 sinks, latest 344.7 ps (u_uniform.bank[1].u_sram.u_macro/clk), earliest 275.3 ps (u_arbiter.bank_route_delay[7]$_SDFF_PN0_/CLK), spread 69.5 ps
+
+The last line is read on the pass's own extraction after its route (15,
+then 0 markers; 58.5 min). The hold repair after the window step added
+nothing.
+
+Vt swap and finish
+------------------
+
+``make eco-vt`` (4 min) swapped one slow driver and 23 cells on the worst
+path of the flow-only ``scan_mode`` miss to SLVT; ``make finish`` took
+23.9 min. The flow's routed timing (``reports/closure.txt``, each corner's
+own extraction)::
+
+    slack in mode func
+    slack slow setup clk_shader WNS     37.7 ps  TNS        0.0 ps  failing      0
+    slack slow hold  clk_shader WNS     18.9 ps  TNS        0.0 ps  failing      0
+    slack fast setup clk_shader WNS    284.4 ps  TNS        0.0 ps  failing      0
+    slack fast hold  clk_shader WNS      5.8 ps  TNS        0.0 ps  failing      0
+    clock clk_shader slow sinks 11901  insertion  362.0 ps  earliest  295.1 ps  skew   66.9 ps  SRAMs 18 at 318.0 to 362.0 ps
+    slack in mode shift
+    slack fast hold  clk_shader WNS      6.5 ps  TNS        0.0 ps  failing      0
+
+(The flow's clock lines are late arrivals with the constraints' 1.05
+derate; 362.0 ps is 344.8 ps without it.)
+
+Project's checks
+----------------
+
+``make checks`` on ``6_final.odb`` with ``6_final.spef`` (the finish's
+extraction)::
+
+    clock_insertion_ps: clk_shader  slow    11883     18      344.7     275.3   69.5
+    clock_insertion_ps: PASS 344.7 (limit 350.0)
+    clock_skew_ps: PASS 69.5 (limit 80.0)
+    clock_transition_ps: PASS 70.0 (limit 75.0)
+    slvt_share_pct: PASS 3.84 (limit 35.0)
+    hold_buffer_area_pct: PASS 7.54 (limit 10.0)
+    utilization_pct: PASS 49.83 (limit [41.0, 51.0])
+    aspect_ratio: PASS 1.6 (limit [1.5, 1.7])
+    outline_um: PASS [336.528, 211.95, 332.208, 207.63]
+    scan_shift: PASS 32 (limit 32)
+    xprop_control: PASS 0 (limit 0)
+
+This is the first A0 build whose clock insertion and skew meet the
+specification on the project's check (run a0-port-2: 427.4 and 151.3 ps).
+The worst clock pin is the SRAM of ``slice[1].u_slice.bank[1]`` at 70.0 ps
+at SS, 65.7 at TT and 63.5 at FF, on the net that the window step moved.
+
+Sign-off
+--------
+
+``signoff run signoff/irwell_opc.toml -j 8 --record --out
+build/signoff/a0-depth-1`` in the run's clone at commit 3a9d6c7, beside the
+project's checks (54.0 min)::
+
+    PASS  slack        36 of 36 items passed, 486 s
+    PASS  clocks       16 of 16 items passed, 1943 s
+    PASS  ir           2 of 2 items passed, 2166 s
+    PASS  drc          3 of 3 items passed, 3222 s
+    SIGNOFF PASS irwell_opc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run a0-port-2 (signed-off A0 before)
+     - Run a0-depth-1
+   * - Setup, func, SS / TT / FF
+     - +19.7 / +158.4 / +221.7 ps
+     - +37.7 / +219.4 / +283.6 ps (SS: ``u_arbiter.write_back_address[1]``
+       to ``slice[3].u_slice.bank[1].u_bank.command_address[2]``)
+   * - Hold, SS / TT / FF (both modes)
+     - +15.4 / +9.7 / +5.2 ps
+     - +18.9 / +11.3 / +5.8 ps
+   * - Port-register skew at SS (``clocks``, from the mean)
+     - 39.3 ps
+     - 20.3 ps (TT 17.2, FF 15.5)
+   * - Flop clock pins at TT (``clocks``, at most 60 ps)
+     - 47.7 ps
+     - 44.8 ps
+   * - Worst data pin (``electrical``, at most 100 ps)
+     - 99.3 ps
+     - 91.0 ps (``u_uniform.route_delay[33]/D``, SS)
+   * - Static IR drop, VDD / VSS
+     - 2.35% / 1.95%
+     - 1.99% (13.9 mV) / 1.60% (11.2 mV)
+   * - Power at TT, workload
+     - 128.9 mW
+     - 125.5 mW
+   * - Cell area, wire length
+     - 10,636.5 um2, 814,067 um
+     - 10,497.3 um2, 794,468 um
+   * - Clock insertion and skew (project's check, SS, extracted)
+     - 427.4 ps, 151.3 ps
+     - 344.7 ps, 69.5 ps
+
+Run times at 12 threads (this session): ECO 62.6 min, hold pass 51.1,
+clock pass 58.5, Vt swap 3.8, finish 23.9, sign-off 54.0 at 8 jobs beside
+the project's checks (18.4). A session at 3 threads that loaded the ECO's
+database and read the constraints after the extraction stopped twice with
+``ORD-2018`` in the arrival search (``enqueueRefPinInputDelays``, the
+constraints' reference-pin input delays); the same script at 12 threads
+ran. It was a scratch probe, not a stage of the flow, and was not traced
+further.
+
+What is left
+------------
+
+- B0 has not been built on this A0: the signed-off B0 (run b0-fix-2) is
+  built on run a0-port-2. ``make b0`` on this build is the next run.
+- The insertion margin is 5.3 ps and the skew margin 10.5 ps. The window
+  step works on the extraction after the ECO, so a later change to the
+  tree or the routes is judged there again.
+- The window step's late move hangs a buffer one stage higher and can only
+  skip buffers of a chain; a latest sink that is late for its wires alone
+  stays late, and the step reports it.
