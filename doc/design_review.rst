@@ -94,8 +94,8 @@ First round
        run a0-eco-7, the signed-off run (met on run a0-eco-5 too; runs
        a0-route-4 and a0-eco-6 were short by up to 4.4 and 8.6 ps at FF);
        met again on run a0-rebuild-1's second sign-off (hold +5.1 ps at FF)
-       and on runs a0-clock-1's and a0-port-2's (hold +5.0 and +5.2 ps at
-       FF)
+       and on runs a0-clock-1's, a0-port-2's and a0-depth-1's (hold +5.0,
+       +5.2 and +5.8 ps at FF)
    * - R9
      - West-edge pins were planned on vertical layers, on which a vertical
        edge cannot take them.
@@ -136,7 +136,9 @@ First round
        post-route ECO; the Vt swap's setup step closed them and sign-off
        read +19.7 ps at SS, on a path to
        ``slice[3].u_slice.bank[1].u_bank.command_address[4]``; run
-       a0-clock-1's and a0-port-2's sign-offs read +19.7 ps at SS as well
+       a0-clock-1's and a0-port-2's sign-offs read +19.7 ps at SS as well,
+       and run a0-depth-1's +37.7 ps, on a path to
+       ``slice[3].u_slice.bank[1].u_bank.command_address[2]``
 
 Second round
 ------------

@@ -364,3 +364,13 @@ What is left
 - The window step's late move hangs a buffer one stage higher and can only
   skip buffers of a chain; a latest sink that is late for its wires alone
   stays late, and the step reports it.
+
+Hand-off views
+--------------
+
+``make handoff REV=a0`` in the run's clone (27.7 min, extracting each corner
+afresh, as the sign-off report lay in its own folder)::
+
+    handoff-check: sdc_func: PASS read on the netlist with SS parasitics: worst setup +37.69 ps, hold +18.95 ps; sign-off's run on this database read +37.69 and +18.95 ps, 0.00 ps apart (limit 2.0 ps) (83 s)
+    handoff-check: liberty_SS: PASS 2332 ports timed through the view against the block: setup differs by at most +1.65 ps (opd_src0[183]), hold by -1.50 ps (opd_src0[183]), limit 2.0 ps (81 s)
+    handoff-check: 11 passed, 0 failed

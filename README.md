@@ -9,7 +9,7 @@ buses. It is one flat block, `irwell_opc`, on ASAP7 at 1.0 GHz at the SS
 corner, with operand collectors, a bank arbiter, read and dispatch crossbars
 and a preload stream on an 800 MHz fabric clock.
 
-![Layout of run a0-port-2, the signed-off A0](runs/images/a0_port_2.png)
+![Layout of run a0-depth-1, the signed-off A0](runs/images/a0_depth_1.png)
 
 The documents are in `doc/`: the specification (the plan, with floorplan and
 clocking), the interface (every port, register and ordering rule), the
@@ -17,109 +17,83 @@ design review table and the models.
 
 ## Status
 
-**A0: run a0-port-2 gives `SIGNOFF PASS` for `irwell_opc` (28 checks;
-figures in `runs/signoff.csv`), and `signoff run --release` on the same
-build gives `SIGNOFF PASS` (29 checks, the record check among them; run at
-commit e3132a9, whose A0 inputs are a0-port-2's). Its hand-off views pass
-all 11 read-back checks. The project's own checks pass on it apart from
-clock insertion (427.4 ps against 350 ps) and skew over every sink
-(151.3 ps against 80 ps) at SS. B0: run b0-fix-2, on run a0-port-2, gives
-`SIGNOFF PASS` for `irwell_opc_b0` at commit 973d2e4 (29 checks): 1,899
-instances added (2.76%), largest move 1.458 um, no data or clock pin over
-75 ps, setup +16.7 ps at SS, hold +5.0 ps at FF with 10 ps uncertainty;
-its hand-off views pass 11 of 11. `signoff run --release` passes for B0 too
-(30 checks, at commit 973d2e4 with that run's record). Release 1.0 is not
-made: `make signoff` has not been run as one command from a clean
-checkout, and A0's own clock insertion and skew targets are missed. Both
-signed-off builds come from earlier commits of the flow: at this commit
-the flow builds a new clock tree (commit 9dbbdaa), which run a0-depth-1
-has taken through detailed route only, and its routed stages read the
-extraction before the constraints (commit 4567ad9).**
+**A0: run a0-depth-1 gives `SIGNOFF PASS` for `irwell_opc` (28 checks,
+at commit 3a9d6c7; figures in `runs/signoff.csv`), and the project's own
+checks pass, 14 of 14: clock insertion 344.7 ps and skew 69.5 ps over every
+sink at SS on the extraction, against 350 and 80 ps, for the first time.
+B0: the signed-off B0 is still run b0-fix-2 (`SIGNOFF PASS`, 29 checks, at
+commit 973d2e4), which is built on the earlier A0, run a0-port-2, whose own
+clock insertion and skew fail (427.4 and 151.3 ps). B0 has not been built
+on run a0-depth-1 yet; that is the next run. Release 1.0 is not made:
+`make signoff` has not been run as one command from a clean checkout.**
 
-Run a0-port-2 (record `runs/a0_port_2.rst`) is run a0-rebuild-1's build
-folder continued from its hold pass, as run a0-clock-1 was, with commit
-44b8e86: the clock pass, the Vt swap and the finish, then sign-off (at
-commit 44b8e86 with `-j 8`, beside B0's finish), the project's checks and
-`make handoff REV=a0`. Run a0-rebuild-1 (record `runs/a0_rebuild_1.rst`)
-had built placement, tree, routes, the post-route ECO and its hold pass from
-a clean clone of commit e0451f7 at 12 threads. What run a0-port-2 changed
-against run a0-clock-1:
+Run a0-depth-1 (record `runs/a0_depth_1.rst`) builds the clock tree of
+commit 9dbbdaa (branches split 80:20, clock gates in clusters of 2 within
+20 um) on run a0-rebuild-1's placement, and took two sessions at 12
+threads: tree, global and detailed route at commit 9dbbdaa, the post-route
+ECO and its hold pass at commit 3841533, then the clock pass, the Vt swap,
+the finish, the project's checks and sign-off at commit 3a9d6c7. What
+closed the clock targets, on the probe's and the check's measure (SS, the
+port driven by the constraints' BUFx4, extracted wires):
 
-- The clock ports are driven as the constraints drive them: the project's
-  clock check takes the constraints' `set_driving_cell`, and the clock pass
-  judges nets that a clock port drives (commit f88fb62). On run a0-clock-1
-  the `clk_shader` port's BUFx4 drove the two root buffers, 62 and 130 um
-  away, at 96.1 and 83.0 ps at SS.
-- Run a0-port-1 (record `runs/a0_port_1.rst`) put a BUFx12 next to the pin
-  and read 110.6 ps: the 150 um wire, not the driver, sets that slew. Run
-  a0-port-2 puts it halfway to the farthest root buffer (commit 44b8e86):
-  0 clock pins over 75 ps after the pass (routed in 32.0 min, 37, 7, 0
-  markers), worst clock pin 67.0 ps at SS, 61.8 at TT, 61.7 at FF.
-- Sign-off: setup at SS unchanged (+19.7 ps), TT and FF 0.7 and 1.3 ps
-  lower; hold +15.4, +9.7 and +5.2 ps at SS, TT and FF (was +9.6, +7.1,
-  +5.0); port-register skew 39.3 ps at SS (was 38.4); IR, power and the
-  worst data pin as before.
+| Step | Latest sink | Earliest sink | Skew |
+|---|---|---|---|
+| Detailed route, before the ECO | 360.8 ps | 247.9 ps | 112.9 ps |
+| After the ECO (clock nets over 75 ps split, port-register groups moved) | 348.9 ps | 270.8 ps | 78.2 ps |
+| After the clock pass's window step (commits 2b3fd8d, 3a9d6c7) | 344.7 ps | 275.3 ps | 69.5 ps |
+| Final database, project's check | 344.7 ps | 275.3 ps | 69.5 ps |
 
-The flow at this commit builds a different clock tree from run a0-port-2's,
-and no signed-off run has used it yet. Run a0-balance-1 (record
-`runs/a0_balance_1.rst`) took the balance of commit fb119ef through global
-route: its sinks spread 38.0 ps at SS on estimates, but at 393.4 ps of
-insertion, because the builder's even sharing of branches left leaf nets
-up to 126 um long that had to be split into buffer chains. Trial m2 (record
-`runs/a0_trial_tree_depth.rst`) lets the branches split 80:20 and gives the
-clock gates clusters of 2 within 20 um: 350.9 ps and 55.3 ps after the
-balance, on the flow's estimate, with no chain. Commit 9dbbdaa makes that
-the flow's tree. Run a0-depth-1 (record `runs/a0_depth_1.rst`) took it from
-run a0-rebuild-1's placement through global route (overflow 0, setup
-+6.3 ps after repair) and detailed route (35,527 to 0 markers in 142 min).
-On the routed extraction, before the post-route ECO, setup is +23.2 ps at
-SS, and a probe reads 360.8 ps of insertion and 112.9 ps of skew at SS:
-estimate and extraction differ by up to 37 ps either way at a sink, and
-the macro tree's gate-level nets, held to 75 ps on the estimate, read up to
-183 ps extracted. Its ECO's first route stopped on DRT-1231, and its
-retry (849 markers after its first iteration) was stopped to land this
-session's work; nothing after it is measured. Trial mixed (same record as m2)
-lifts the early bank command registers on the estimate (spread 27.2 ps at
-the same insertion); commit 648f33c adds it behind `IRWELL_BALANCE_MIXED=1`,
-off by default, as run a0-depth-1 builds without it.
+The tree step balances on placement estimates, which differed from the
+extraction by up to 37 ps at a sink; two long gate-level nets of the macro
+tree (178.7 and 181.2 um) read 182.6 and 165.6 ps extracted against 75 ps
+estimated, and made slices 0 and 3 late. The ECO's clock-net repair split
+them. The window step then works on the routed extraction: the buffer of
+the one sink over 345 ps (an SRAM behind a chain buffer that the ECO had
+added) is hung one stage higher, and the sinks more than 70 ps before the
+latest move behind a BUFx2 (here nine bank command registers, in two
+groups).
 
-What is open, with its cause, is under Open items. `signoff/pending` is
-gone: nothing that sign-off judges is open for either revision.
-
-Figures below name their run. Run a0-port-2's sign-off was run at commit
-44b8e86 in the build folder described above.
+Figures below name their run. Run a0-depth-1's sign-off was run at commit
+3a9d6c7 in the run's build folder.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-port-2 sign-off `bench` | met |
-| Latency without bank conflicts | at most 7 cycles | 7 | a0-port-2 sign-off `bench` | met |
-| Bench, coverage, mutants, gate-level simulation | pass | pass (30 of 30 mutants caught; 13, 15, 29 set aside by rule without proof) | a0-port-2 sign-off | met |
-| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-port-2 sign-off | met |
-| Cells | at most 110,000 planned | 39,777 synthesized (buffers and ties aside); 68,817 placed | a0-port-2 sign-off | met |
-| Utilization and aspect | 46%, 1.6:1 | 50.04% routed; 1.600 | a0-port-2 own checks | met |
-| Setup, every mode and corner | not negative | +19.7 ps (func, SS); TT +158.4 (outputs), FF +221.7; shift +4,542.4 at SS; TNS 0 | a0-port-2 sign-off | met |
-| Hold, every mode and corner | not negative | +5.2 ps at FF, +9.7 ps at TT, +15.4 ps at SS, both modes | a0-port-2 sign-off | met |
-| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 427.4 ps and 151.3 ps at SS (extracted, from the port with the constraints' BUFx4; run a0-clock-1 read 415.9 and 155.3 ps so, and 381.4 and 156.7 ps from a sharp edge); run a0-eco-7 327.0 and 103.9 ps from a sharp edge; the flow's new tree (commit 9dbbdaa) reads 360.8 ps and 112.9 ps on run a0-depth-1's routed extraction before its ECO (probe; 334.8 ps latest on the placement estimate) | a0-port-2 own check; a0-depth-1 probe | open |
-| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 39.3 ps at SS, 33.1 ps at TT, 29.9 ps at FF | a0-port-2 sign-off | met |
-| SLVT share | at most 35% of cells | 4.32% | a0-port-2 own check | met |
-| Hold buffers | under 10% of cell area | 7.4% | a0-port-2 own check | met |
-| Maximum transition | 100 ps | 99.3 ps at SS (`wire49954/A`), none over | a0-port-2 sign-off | met |
-| Clock-net transition, every corner | at most 75 ps | 67.0 ps at SS, 61.8 at TT, 61.7 at FF, none over (extracted, own check, ports driven by the constraints' BUFx4); flop clock pins at TT 47.7 ps against sign-off's 60 ps | a0-port-2 own check and sign-off | met |
-| Static IR drop | at most 3% per rail | 2.35% on VDD (16.4 mV), 1.95% on VSS (13.7 mV), at the 28 bump points of each rail | a0-port-2 sign-off | met |
-| DRC | clean | no marker beyond the rules that stock blocks break | a0-port-2 sign-off | met |
-| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-port-2 own check | met |
-| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-port-2 own check | met |
-| B0 ECO allowance | at most 4% of A0's instances | 1,899 added (2.76% of 68,835) on run b0-fix-2; 0.112% estimated by the own check on run a0-port-2 | b0-fix-2 B0 check | met |
+| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-depth-1 sign-off `bench` | met |
+| Latency without bank conflicts | at most 7 cycles | 7 | a0-depth-1 sign-off `bench` | met |
+| Bench, coverage, mutants, gate-level simulation | pass | pass | a0-depth-1 sign-off | met |
+| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-depth-1 sign-off | met |
+| Cells | at most 110,000 planned | 44,840 synthesized (sign-off's count); 68,193 standard cells after the clock pass, taps and fill aside, and 18 macros | a0-depth-1 sign-off and ECO report | met |
+| Utilization and aspect | 46%, 1.6:1 | 49.83% routed; 1.600 | a0-depth-1 own checks | met |
+| Setup, every mode and corner | not negative | +37.7 ps (func, SS); TT +219.4, FF +283.6; shift +4,640.1 at SS; TNS 0 | a0-depth-1 sign-off | met |
+| Hold, every mode and corner | not negative | +5.8 ps at FF, +11.3 ps at TT, +18.9 ps at SS, both modes | a0-depth-1 sign-off | met |
+| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 344.7 ps and 69.5 ps at SS (extracted, from the port with the constraints' BUFx4; TT 268.4 and 54.9, FF 226.8 and 49.0) | a0-depth-1 own check | met |
+| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 20.3 ps at SS, 17.2 ps at TT, 15.5 ps at FF | a0-depth-1 sign-off | met |
+| SLVT share | at most 35% of cells | 3.84% | a0-depth-1 own check | met |
+| Hold buffers | under 10% of cell area | 7.54% | a0-depth-1 own check | met |
+| Maximum transition | 100 ps | 91.0 ps at SS (`u_uniform.route_delay[33]/D`), none over | a0-depth-1 sign-off | met |
+| Clock-net transition, every corner | at most 75 ps | 70.0 ps at SS, 65.7 at TT, 63.5 at FF, none over (extracted, own check); flop clock pins at TT 44.8 ps against sign-off's 60 ps | a0-depth-1 own check and sign-off | met |
+| Static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.60% on VSS (11.2 mV), at the 28 bump points of each rail | a0-depth-1 sign-off | met |
+| DRC | clean | no marker beyond the rules that stock blocks break | a0-depth-1 sign-off | met |
+| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-depth-1 own check | met |
+| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-depth-1 own check | met |
+| B0 ECO allowance | at most 4% of A0's instances | 1,899 added (2.76% of 68,835) on run b0-fix-2, on run a0-port-2; 0.107% estimated by the own check on run a0-depth-1 | b0-fix-2 B0 check; a0-depth-1 own check | met on the old A0; not built on the new one |
 
-Sign-off's `electrical` check holds A0's clock pins to 100 ps, as its
-report shows (`limit 0.100000` on `clkbuf_*` pins), not to the SDC's
-`-clock_path` 75 ps; the 75 ps figure is the project's own clock-tree
-check. Power at sign-off was 128.9 mW. The A0 hand-off views of run
-a0-port-2 (`make handoff REV=a0`) were built and read back: 11 of 11
-checks passed. `.ci/run` passed (10 of 10) on a clean clone of commit
-4693d64 with 3 cores in 32 min, beside run a0-depth-1's tree and global
-route (later commits change the clock balance, which CI does not run, and
-records).
+Sign-off's `electrical` check holds A0's clock pins to 100 ps, not to the
+SDC's `-clock_path` 75 ps; the 75 ps figure is the project's own clock-tree
+check. Power at sign-off was 125.5 mW at TT. The A0 hand-off views of run
+a0-depth-1 (`make handoff REV=a0`, 27.7 min) were built and read back: 11
+of 11 checks passed (Liberty against the block within 1.65 ps at SS, the
+SDC on the netlist within 0.00 ps of sign-off).
+`.ci/run` passed (10 of 10) on a clean clone of commit 4693d64 with 3
+cores in 32 min, and CI passed on commit 3841533; the later commits change
+the ECO's clock pass, which CI does not run, and records.
+
+Run a0-port-2 (record `runs/a0_port_2.rst`), the A0 that B0 is built on,
+was signed off before (`SIGNOFF PASS`, 28 checks, and `--release` 29, at
+commits 44b8e86 and e3132a9): setup +19.7 ps at SS, hold +5.2 ps at FF,
+IR 2.35% and 1.95%, worst data pin 99.3 ps, its own checks passing apart
+from clock insertion and skew. Its build came from commit e0451f7's flow
+(run a0-rebuild-1) with commit 44b8e86's clock pass, Vt swap and finish.
 
 ## RTL freeze
 
@@ -144,10 +118,17 @@ limit to 75 ps, by an ECO on A0's routed database (`make b0`, described in
 `doc/eco_b0.rst`): repair and route of the changed nets, then a second and
 a third repair round, each on the last routed extraction, then A0's Vt
 swap on the third round's extraction with B0's constraints and a 75 ps
-limit, then the final steps. **B0 is signed off: run b0-fix-2 gives
-`SIGNOFF PASS` (29 checks, commit 973d2e4).** Its figures are in `runs/signoff.csv` under
-`irwell_opc_b0`, and its hand-off views (`make handoff REV=b0`) passed 11
-of 11 read-back checks.
+limit, then the final steps. **Run b0-fix-2 gives `SIGNOFF PASS` for B0
+(29 checks, commit 973d2e4), built on run a0-port-2's final database. It
+is not yet built on run a0-depth-1, the A0 whose clock tree meets the
+specification; until it is, the signed-off B0 carries run a0-port-2's
+tree (427.4 ps of insertion and 151.3 ps of skew at SS, own check).** Its
+figures are in `runs/signoff.csv` under `irwell_opc_b0`, and its hand-off
+views (`make handoff REV=b0`) passed 11 of 11 read-back checks. The B0
+scripts are as run b0-fix-2 used them, apart from procedures that they
+share with A0's ECO: the order in which routed stages read extraction and
+constraints (commit 4567ad9) and the shared clock-buffer procedure (commit
+05cc738).
 
 Run b0-fix-2 (record `runs/b0_fix_2.rst`, on run a0-port-2's final
 database, 12 threads) took run b0-fix-1's first round as it was, and ran
@@ -236,7 +217,7 @@ GNU make. The Murphi models also need Debian's `rumur`.
 | `make eco` | on the extracted wires of the routed database: brings groups of port registers to their clock's mean arrival, repairs clock nets over 75 ps, slew and hold, places the edits with no unchanged cell moved and routes them, into `5_4_eco.odb`; routes again up to three times while the router stops on pins without access point, keeping each attempt's log |
 | `make eco-repair` | the ECO's repair and route alone, keeping the nets that earlier tries listed for pins without access point; a listed net is torn up with the small nets of the cells, and of the macro pins, within 1 um of it |
 | `make eco-hold` | repairs hold once more on the extraction of the ECO's routed database and routes the new cells, into `5_4_eco_hold.odb`, with the same retries |
-| `make eco-clock` | repairs the clock nets still over 75 ps on the extraction of the hold pass's routed database (a buffer halfway to the slow loads; for a clock port's net, one buffer halfway to its farthest load) and routes the new cells, into `5_4_eco_clock.odb`, with the same retries |
+| `make eco-clock` | repairs the clock nets still over 75 ps on the extraction of the hold pass's routed database (a buffer halfway to the slow loads; for a clock port's net, one buffer halfway to its farthest load), then brings the sinks of `clk_shader` into the window on that extraction (a buffer that drives a sink over 345 ps hung one stage higher; sinks more than 70 ps before the latest behind a BUFx2), and routes the changed nets, into `5_4_eco_clock.odb`, with the same retries |
 | `make eco-vt` | swaps to SLVT, at the same size and layout, the drivers of data pins still within 5 ps of 100 ps after the clock pass's route (unless their output has under 5 ps of hold slack), and the combinational cells on the worst path of each setup miss under 15 ps at SS, into `5_5_eco_vt.odb` |
 | `make finish` | the flow's final report and GDS from `5_5_eco_vt.odb`, and the routed timing and layout picture |
 | `make b0` | builds the B0 revision from A0's final database under `build/b0/`: repair and route, then a second and a third repair round, each on the last routed extraction (moves bounded from A0's places; the drivers of a round's own nets upsized to 20 ps under the limit on their estimates; nets that coupled more than 1 fF more onto a clock net routed again at twice the spacing; a round with nothing to change writes its database again), then the Vt swap at 75 ps on the third round's extraction, then the final steps |
@@ -270,18 +251,22 @@ of the ECO route retry and of the B0 coupling list (each is seen to fail on a ba
 
 ## Open items
 
-- Clock insertion and skew over every sink (project's check, extracted,
-  SS, ports driven by the constraints' BUFx4): 427.4 and 151.3 ps on run
-  a0-port-2 against 350 and 80 ps. The flow's new tree (commit 9dbbdaa,
-  trial m2) reads 350.9 ps and 55.3 ps on the estimate after the tree
-  step, but 360.8 and 112.9 ps on run a0-depth-1's routed extraction
-  before the ECO (probe): the balance works on estimates that differ from
-  the extraction by up to 37 ps at a sink, and the macro tree's gate-level
-  nets route at up to 183 ps. Next: a balance on the extraction in the
-  post-route ECO (which already moves groups of port registers so), a
-  lower bound for those nets at the tree step, and `IRWELL_BALANCE_MIXED`.
-  Run a0-depth-1's build (through detailed route, ECO stopped) is in the
-  build cache only.
+- B0 on run a0-depth-1: not built. `make b0` on run a0-depth-1's final
+  database, its sign-off, its checks and its hand-off views are the next
+  run (about three hours at 12 threads on run a0-port-2). Until then the
+  signed-off B0 (run b0-fix-2) stands on run a0-port-2, whose clock tree
+  misses the insertion and skew targets (427.4 and 151.3 ps).
+- Clock insertion and skew are met on run a0-depth-1 with 5.3 ps and
+  10.5 ps to spare, and only after the post-route ECO and the clock pass's
+  window step: the tree step's balance works on placement estimates that
+  differ from the extraction by up to 37 ps at a sink, and the macro tree's
+  long gate-level nets read over twice their estimated slew once routed. A
+  lower slew bound for those nets at the tree step and
+  `IRWELL_BALANCE_MIXED` (nine bank command registers early on the
+  estimate) were not tried in a routed run. Run a0-depth-1's build folder
+  is in the build cache only; `make final` rebuilds it from the committed
+  files, but its placement was taken from run a0-rebuild-1's build, whose
+  placement inputs are unchanged since.
 - B0's rounds repair on estimates for the nets they make, and each route
   leaves a little: run b0-fix-2's second round left 6 slow drivers for the
   third (the third left none after the Vt swap).
@@ -291,16 +276,22 @@ of the ECO route retry and of the B0 coupling list (each is seen to fail on a ba
   detailed route 163, ECO 40 to 180, hold pass 40, clock pass 41, Vt swap
   3, finish 18, sign-off 23 at 12 cores; B0 adds about 3 hours: first
   round 60 min, second 55 to 110 with its retry, third 47, Vt and finish
-  16). Run a0-depth-1 took 11.4 min for the tree, 70.9 for global route
-  and 142.4 for detailed route at 12 threads. `signoff run --release`
-  passes for both revisions on their signed-off builds (A0 29 checks,
-  B0 30).
+  16). Run a0-depth-1 took 11.4 min for the tree, 70.9 for global route,
+  142.4 for detailed route, 62.6 for the ECO, 51.1 for the hold pass (7
+  cells), 58.5 for the clock pass, 3.8 for the Vt swap, 23.9 for the
+  finish and 54.0 for sign-off at 8 jobs, at 12 threads. Each ECO route
+  takes 30 to 45 minutes however few nets it changes. `signoff run
+  --release` passed on runs a0-port-2 (29 checks) and b0-fix-2 (30); it
+  was not run on run a0-depth-1.
 - The ECO's route still stops on pins without access point (DRT-1231), on
   nets it did not change; each retry reruns the repair and costs 33 to 60
   minutes. B0's second round stopped so on runs b0-fix-1 and b0-fix-2 at
   the same register pin, fed by an SRAM; the third round now tears that
   net up from the start. Around a listed net, a macro now counts by its
-  pins, not its outline (44 nets torn up instead of 1,098).
+  pins, not its outline (44 nets torn up instead of 1,098). Run
+  a0-depth-1's ECO stopped so on its first try; with that net listed and
+  169 nets torn up around it, its next route converged (849, 36, 24, 0
+  markers).
 - The ECO places added cells in the nearest free sites, which on this
   block lie in a few columns (x = 168.5 and 207.1 um around slice 1), so a
   buffer meant for the middle of a net can land 16 to 20 um away; the
