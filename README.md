@@ -45,7 +45,7 @@ port driven by the constraints' BUFx4, extracted wires):
 
 The tree step balances on placement estimates, which differed from the
 extraction by up to 37 ps at a sink; two long gate-level nets of the macro
-tree (178.7 and 181.2 um) read 182.6 and 165.6 ps extracted against 75 ps
+tree (178.7 and 181.2 um) read 182.6 and 165.6 ps extracted against under 75 ps
 estimated, and made slices 0 and 3 late. The ECO's clock-net repair split
 them. The window step then works on the routed extraction: the buffer of
 the one sink over 345 ps (an SRAM behind a chain buffer that the ECO had
