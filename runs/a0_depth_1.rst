@@ -374,3 +374,14 @@ afresh, as the sign-off report lay in its own folder)::
     handoff-check: sdc_func: PASS read on the netlist with SS parasitics: worst setup +37.69 ps, hold +18.95 ps; sign-off's run on this database read +37.69 and +18.95 ps, 0.00 ps apart (limit 2.0 ps) (83 s)
     handoff-check: liberty_SS: PASS 2332 ports timed through the view against the block: setup differs by at most +1.65 ps (opd_src0[183]), hold by -1.50 ps (opd_src0[183]), limit 2.0 ps (81 s)
     handoff-check: 11 passed, 0 failed
+
+Release sign-off
+----------------
+
+``signoff run signoff/irwell_opc.toml -j 12 --release --out
+build/signoff/a0-depth-1-release`` on the same database, in the run's
+clone at commit fa8b4e8 (whose ``runs/signoff.csv`` holds this run's
+figures), 33.5 min::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS irwell_opc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -21,6 +21,8 @@ design review table and the models.
 at commit 3a9d6c7; figures in `runs/signoff.csv`), and the project's own
 checks pass, 14 of 14: clock insertion 344.7 ps and skew 69.5 ps over every
 sink at SS on the extraction, against 350 and 80 ps, for the first time.
+`signoff run --release` on the same build gives `SIGNOFF PASS` (29 checks,
+the record check among them, at commit fa8b4e8).
 B0: the signed-off B0 is still run b0-fix-2 (`SIGNOFF PASS`, 29 checks, at
 commit 973d2e4), which is built on the earlier A0, run a0-port-2, whose own
 clock insertion and skew fail (427.4 and 151.3 ps). B0 has not been built
@@ -281,8 +283,8 @@ of the ECO route retry and of the B0 coupling list (each is seen to fail on a ba
   cells), 58.5 for the clock pass, 3.8 for the Vt swap, 23.9 for the
   finish and 54.0 for sign-off at 8 jobs, at 12 threads. Each ECO route
   takes 30 to 45 minutes however few nets it changes. `signoff run
-  --release` passed on runs a0-port-2 (29 checks) and b0-fix-2 (30); it
-  was not run on run a0-depth-1.
+  --release` passed on runs a0-port-2 (29 checks), b0-fix-2 (30) and
+  a0-depth-1 (29, at commit fa8b4e8, 33.5 min at 12 jobs).
 - The ECO's route still stops on pins without access point (DRT-1231), on
   nets it did not change; each retry reruns the repair and costs 33 to 60
   minutes. B0's second round stopped so on runs b0-fix-1 and b0-fix-2 at
