@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts cts-trial grt route eco eco-hold eco-clock eco-vt eco-retry-selftest final finish signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
+.PHONY: synth floorplan place cts cts-trial grt route eco eco-clock eco-vt eco-retry-selftest final finish signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
 
 # Flow stages
 
@@ -86,7 +86,6 @@ eco: $(STAGES)/3_place.odb
 	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access
 	$(MAKE) --no-print-directory eco-repair
-	$(MAKE) --no-print-directory eco-hold
 	$(MAKE) --no-print-directory eco-clock
 	$(MAKE) --no-print-directory eco-vt
 
@@ -96,13 +95,8 @@ eco-repair:
 	ECO_RETRY_LOG=$(LOGS)/5_4_eco.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access 3 \
 		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# Repair hold once more on the extraction of the ECO's routed database, into 5_4_eco_hold.odb
-eco-hold:
-	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_hold_drc.rpt.no_access
-	ECO_RETRY_LOG=$(LOGS)/5_4_eco_hold.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_hold_drc.rpt.no_access 3 \
-		$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
-
-# Repair the clock nets still over 75 ps on the extraction of the hold pass's routed database, into 5_4_eco_clock.odb
+# Repair the clock nets still over 75 ps, bring the early sinks into the window and repair hold, on the extraction of
+# the ECO's routed database, and route once, into 5_4_eco_clock.odb
 eco-clock:
 	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_clock_drc.rpt.no_access
 	ECO_RETRY_LOG=$(LOGS)/5_4_eco_clock.log sh scripts/eco_retry.sh $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_clock_drc.rpt.no_access 3 \

@@ -257,14 +257,13 @@ GNU make. The Murphi models also need Debian's `rumur`.
 | `make ci-place` | runs the flow through global placement with its checks |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | runs `signoff --early` on the placed database |
-| `make cts route final` | continues the flow to GDS; `final` runs the post-route ECO (`make eco`, which ends with `make eco-hold`, `make eco-clock` and `make eco-vt`) and finishes from its database (`make finish`), and writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
+| `make cts route final` | continues the flow to GDS; `final` runs the post-route ECO (`make eco`, which ends with `make eco-clock` and `make eco-vt`) and finishes from its database (`make finish`), and writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
 | `make grt` | continues the flow through the clock tree, global route and the repair after it, to judge a change before detailed routing |
 | `make cts-trial CTS_TRIAL=NAME CTS_TRIAL_ARGS='...'` | builds a clock tree on the placed database with other tree arguments and reports insertion and skew |
 | `make checks SPEF=...` | the project's own checks on the latest database (scan shift, X after reset, clock tree, SLVT, hold buffers, outline, B0 ECO estimate); give the routed SPEF to time extracted wires |
 | `make eco` | on the extracted wires of the routed database: brings groups of port registers to their clock's mean arrival, repairs clock nets over 75 ps, slew and hold, places the edits with no unchanged cell moved and routes them, into `5_4_eco.odb`; routes again up to three times while the router stops on pins without access point, keeping each attempt's log |
 | `make eco-repair` | the ECO's repair and route alone, keeping the nets that earlier tries listed for pins without access point; a listed net is torn up with the small nets of the cells, and of the macro pins, within 1 um of it |
-| `make eco-hold` | repairs hold once more on the extraction of the ECO's routed database and routes the new cells, into `5_4_eco_hold.odb`, with the same retries |
-| `make eco-clock` | repairs the clock nets still over 75 ps on the extraction of the hold pass's routed database (a buffer halfway to the slow loads; for a clock port's net, one buffer halfway to its farthest load), then brings the sinks of `clk_shader` into the window on that extraction (a buffer that drives a sink over 345 ps hung one stage higher; sinks more than 70 ps before the latest behind a BUFx2), and routes the changed nets, into `5_4_eco_clock.odb`, with the same retries |
+| `make eco-clock` | repairs the clock nets still over 75 ps on the extraction of the ECO's routed database (a buffer halfway to the slow loads; for a clock port's net, one buffer halfway to its farthest load), then brings the sinks of `clk_shader` into the window on that extraction (a buffer that drives a sink over 345 ps hung one stage higher; sinks more than 70 ps before the latest behind a BUFx2), then repairs hold on the same parasitics, and routes the changed nets once, into `5_4_eco_clock.odb`, with the same retries; until commit 6fcb313 a separate hold pass (`make eco-hold`) routed before it |
 | `make eco-vt` | swaps to SLVT, at the same size and layout, the drivers of data pins still within 5 ps of 100 ps after the clock pass's route (unless their output has under 5 ps of hold slack), and the combinational cells on the worst path of each setup miss under 15 ps at SS, into `5_5_eco_vt.odb` |
 | `make finish` | the flow's final report and GDS from `5_5_eco_vt.odb`, and the routed timing and layout picture |
 | `make b0` | builds the B0 revision from A0's final database under `build/b0/`: repair and route, then a second and a third repair round, each on the last routed extraction (moves bounded from A0's places; the drivers of a round's own nets upsized to 20 ps under the limit on their estimates; nets that coupled more than 1 fF more onto a clock net routed again at twice the spacing; a round with nothing to change writes its database again), then the Vt swap at 75 ps on the third round's extraction, then the final steps |
