@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts cts-trial grt route eco eco-clock eco-vt eco-retry-selftest final finish signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
+.PHONY: placed-current placed-current-selftest synth floorplan place cts cts-trial grt route eco eco-clock eco-vt eco-retry-selftest final finish signoff flow-report flow-report-selftest ci-place ci-selftest early check-floorplan check-floorplan-selftest place-report clean-flow
 
 # Flow stages
 
@@ -61,27 +61,38 @@ place-report:
 $(STAGES)/3_place.odb:
 	$(MAKE) --no-print-directory place
 
+# Stop a later stage when the placed database is older than its sources
+# The flow's own rules would otherwise build synthesis and placement again inside the later stage, with that stage's
+# cell list, which bars fewer cells than the list that 'make place' gives them.
+PLACED_CURRENT = @$(ORFS) -q $(STAGES)/3_place.odb $(STAGES)/3_place.sdc || \
+	{ echo "flow: ERROR $(STAGES)/3_place.odb is missing or older than its sources; run make place first"; exit 1; }
+
 cts: $(STAGES)/3_place.odb
+	$(PLACED_CURRENT)
 	$(ORFS) cts DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 
 # Build a clock tree on the placed database with other arguments, without repair
 CTS_TRIAL ?= trial
 cts-trial: $(STAGES)/3_place.odb
+	$(PLACED_CURRENT)
 	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/cts_trial.tcl \
 		RUN_LOG_NAME_STEM=cts_$(CTS_TRIAL) IRWELL_TRIAL_DIR=$(WORK_HOME)/trials/$(CTS_TRIAL) IRWELL_TRIAL_ARGS='$(CTS_TRIAL_ARGS)'
 	@echo "report: $(WORK_HOME)/trials/$(CTS_TRIAL)/report.txt"
 
 # Stop after global route and its repair, to judge a change before detailed routing
 grt: $(STAGES)/3_place.odb
+	$(PLACED_CURRENT)
 	$(ORFS) grt DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 
 route: $(STAGES)/3_place.odb
+	$(PLACED_CURRENT)
 	$(ORFS) route DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 
 # Repair the clock nets, hold and slew on the extracted wires after routing, into 5_4_eco.odb
 # The wires are extracted in a session of their own, because extraction rewrites every routed wire. The list of nets
 # whose pins had no access point is kept only within one build of the stage.
 eco: $(STAGES)/3_place.odb
+	$(PLACED_CURRENT)
 	$(ORFS) route DONT_USE_CELLS='$(REPAIR_DONT_USE)'
 	$(ORFS) run DONT_USE_CELLS='$(REPAIR_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	rm -f $(WORK_HOME)/reports/asap7/irwell_opc/base/5_4_eco_drc.rpt.no_access
@@ -120,6 +131,35 @@ eco-retry-selftest:
 	then echo "selftest: FAIL (the plain failure passed)"; exit 1; fi
 	@sh scripts/eco_retry.sh $(WORK_HOME)/selftest/retry.list 3 true || { echo "selftest: FAIL (a route that passed failed)"; exit 1; }
 	@echo "selftest: PASS (three tries, each log kept, then failed; a plain failure failed at once; a pass passed)"
+
+# Show that a later stage stops on a placed database that is missing or older than the RTL, and goes on when it is
+# current. The databases are empty files with the times that a build would give them.
+PLACED_SELFTEST := $(WORK_HOME)/selftest/placed
+PLACED_FILES := clock_period.txt 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_1_floorplan.odb \
+	2_1_floorplan.sdc 2_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb \
+	3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc
+PLACED_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+PLACED_CHECK = $(MAKE) --no-print-directory BUILD=$(BUILD)/selftest/placed/work placed-current
+
+placed-current:
+	$(PLACED_CURRENT)
+
+placed-current-selftest:
+	@rm -rf $(PLACED_SELFTEST) && mkdir -p $(PLACED_SELFTEST)/work/results/asap7/irwell_opc/base
+	@echo "selftest: a missing placed database must stop the later stages"
+	@if $(PLACED_CHECK) > $(PLACED_SELFTEST)/missing.log 2>&1; then echo "selftest: FAIL (it went on)"; exit 1; \
+	else grep "^flow: ERROR" $(PLACED_SELFTEST)/missing.log; echo "selftest: PASS (it stopped)"; fi
+	@cd $(PLACED_SELFTEST)/work/results/asap7/irwell_opc/base && touch -d '+1 day' $(PLACED_FILES)
+	@echo "selftest: a placed database newer than every source must let them go on"
+	@$(PLACED_CHECK) > $(PLACED_SELFTEST)/current.log 2>&1 || { cat $(PLACED_SELFTEST)/current.log; echo "selftest: FAIL (it stopped)"; exit 1; }
+	@echo "selftest: PASS (it went on)"
+	@echo "selftest: an RTL file newer than the placed database must stop them"
+	@for f in $(PLACED_RTL); do cp $$f $(PLACED_SELFTEST)/; done
+	@touch -d '+2 days' $(PLACED_SELFTEST)/opc_preload.sv
+	@if $(PLACED_CHECK) VERILOG_FILES="$(addprefix $(abspath $(PLACED_SELFTEST))/,$(notdir $(PLACED_RTL)))" \
+		> $(PLACED_SELFTEST)/stale.log 2>&1; \
+	then echo "selftest: FAIL (it went on)"; exit 1; \
+	else grep "^flow: ERROR" $(PLACED_SELFTEST)/stale.log; echo "selftest: PASS (it stopped)"; fi
 
 # Finish from the post-route ECO's database, as the flow's finish does from the router's
 # The ECO's database is filled and connected, so it stands in for the flow's fill stage (a copy on this platform),

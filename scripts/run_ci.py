@@ -14,6 +14,7 @@ STEPS = [
     ("reset bench self-test", ["make", "--no-print-directory", "bench-reset-selftest"]),
     ("own checks self-test", ["make", "--no-print-directory", "checks-selftest"]),
     ("ECO retry self-test", ["make", "--no-print-directory", "eco-retry-selftest"]),
+    ("stale placement self-test", ["make", "--no-print-directory", "placed-current-selftest"]),
     ("coupling list self-test", ["make", "--no-print-directory", "coupling-selftest"]),
     ("model self-test", ["make", "--no-print-directory", "model-selftest"]),
     ("flow through global placement", ["make", "--no-print-directory", "ci-place"]),

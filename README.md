@@ -258,6 +258,7 @@ GNU make. The Murphi models also need Debian's `rumur`.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | runs `signoff --early` on the placed database |
 | `make cts route final` | continues the flow to GDS; `final` runs the post-route ECO (`make eco`, which ends with `make eco-clock` and `make eco-vt`) and finishes from its database (`make finish`), and writes the routed timing in both modes and the layout picture to `build/flow/reports/` |
+| `make placed-current-selftest` | shows that the later stages (`cts`, `grt`, `route`, `eco`, `final`, `cts-trial`) stop on a placed database that is missing or older than an RTL file, and go on when it is current; without that stop, the flow's own rules would build synthesis and placement again inside them with the repair stages' cell list |
 | `make grt` | continues the flow through the clock tree, global route and the repair after it, to judge a change before detailed routing |
 | `make cts-trial CTS_TRIAL=NAME CTS_TRIAL_ARGS='...'` | builds a clock tree on the placed database with other tree arguments and reports insertion and skew |
 | `make checks SPEF=...` | the project's own checks on the latest database (scan shift, X after reset, clock tree, SLVT, hold buffers, outline, B0 ECO estimate); give the routed SPEF to time extracted wires |
@@ -277,7 +278,7 @@ The test command is `make ci`. It runs `signoff run --only
 lock,design,bench,coverage,mutants`, the model self-test, the flow through
 global placement with its checks, `signoff run --early` on that database and
 the self-tests of the bench's round-robin wait and fabric-reset phase, of the project's own checks,
-of the ECO route retry and of the B0 coupling list (each is seen to fail on a bad input, kept in
+of the ECO route retry, of the stale-placement stop and of the B0 coupling list (each is seen to fail on a bad input, kept in
 `tests/cases/` for the checks), and ends with a line
 `N passed, N failed`.
 
