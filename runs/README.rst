@@ -375,6 +375,20 @@ one whose files the run used.
      - 0
      - +7.9 (stage's last report)
      - 0 (17.20%)
-     - not run yet
+     - 6,352 markers at 40% of iteration 3, when the session ended
      - 9,008 (placement)
      - `a0_preload_3.rst <a0_preload_3.rst>`_
+   * - a0-preload-4
+     - 2b9330c (clean build of a92eb23's RTL; clock pass that repairs hold
+       itself)
+     - first detailed-route iteration (35,264 markers, 50.2 min), stopped
+       for a global-route trial (0.6 to 0.15 by layer: 26,755 markers,
+       49.4 min); placement, tree and global route equal to runs
+       a0-preload-1 and -3
+     - +0.4 (after the global route's setup repair)
+     - 0
+     - +7.9 (stage's last report)
+     - 0 (17.20%)
+     - 35,264 markers after iteration 0 (stopped)
+     - 9,008 (placement)
+     - `a0_preload_4.rst <a0_preload_4.rst>`_

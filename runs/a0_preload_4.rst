@@ -1,0 +1,133 @@
+Run a0-preload-4
+================
+
+Run a0-preload-4 lays out A0 of the RTL of commit a92eb23 again from a clean
+build, since the build folder of run a0-preload-3 was lost with its
+machine. It ran as ``make place NUM_CORES=12`` and then ``make final
+NUM_CORES=12`` in a clone of commit 2b9330c (the post-route passes of that
+commit: the clock pass repairs hold itself and the separate hold pass is
+gone). Placement, tree and global route came out as on runs a0-preload-1
+and -3, figure for figure. Detailed routing was stopped after its first
+iteration, for a global-route trial that it could not have finished
+before the session's end, and the trial is recorded below. The run made no
+GDS, so it has no layout picture and no sign-off.
+
+A first attempt
+---------------
+
+The first attempt ran ``make final`` in a clone made while ``make place``
+was still synthesising in the main checkout, with the clone's build folder
+linked to the same folder. The clone's RTL files were newer than the
+synthesised netlist, so the flow's own rules built synthesis and placement
+again inside the route stage, with the cell list of the repair stages,
+which admits the HB delay cells and SLVT. Its placement report read
+56,245 cells and +108.8 ps, against 55,898 and +157.6 ps from ``make
+place``. It was stopped after placement. Commit 3de94ec makes every stage
+after placement stop when the placed database is missing or older than
+its sources (``make placed-current-selftest``, in CI).
+
+Placement, tree and global route
+--------------------------------
+
+Times at 12 threads on this session's machine, against run a0-preload-1
+and -3 on the last one:
+
+=============================== ============ =====================
+Stage                           a0-preload-4 a0-preload-1 / -3
+=============================== ============ =====================
+Synthesis to placement checks   27.8 min     19.0 min
+Tree                            18.3 min     9.8 min (run -3)
+Global route and its repair     75.2 min     46.2 min (run -3)
+=============================== ============ =====================
+
+CI ran at 3 cores beside the placement and the first 15 minutes of the
+tree; the global route ran alone. The figures are the same as before:
+
+- Placement report: setup +157.6 ps, FF hold -34.2 ps before repair,
+  55,898 cells, 47.7% utilization; floorplan check 87 of 87. The file
+  equals run a0-preload-1's.
+- Tree (``4_1_cts.log``): 349.8 ps insertion, 322.7 ps earliest, 27.2 ps
+  skew at SS on the flow's estimate, 5,294 hold cells, as run a0-preload-3.
+- Global route (``5_1_grt.log``): overflow 0 at 17.20%, 924,316 um;
+  841 slew buffers, 35 setup endpoints repaired, 1,251 hold buffers at
+  5 ps and 1,961 at 10 ps; last report +7.9 ps hold and -82.2 ps setup on
+  the stale wires, as run a0-preload-3.
+
+Where the global-route stage spent its time (``Took`` lines): pin access
+4.9 min, the route 6.8, slew repair 10.8, the flow's setup and hold repair
+16.8, and the project's step after it 30.3, of which 26.9 min is the hold
+repair at 10 ps, on one thread.
+
+The global route put most wire on M3 and almost none on M6 and M7, under
+the platform's one adjustment of 0.25 on every layer:
+
+====== ======== ======
+Layer  Demand   Usage
+====== ======== ======
+M2     262,654  21.10%
+M3     630,839  38.44%
+M4     205,203  16.19%
+M5     241,897  16.81%
+M6     38,193   3.11%
+M7     11,683   0.92%
+====== ======== ======
+
+Detailed route, first iteration
+-------------------------------
+
+Pin access took 4.9 min and the first iteration 50.2 min (CPU 9 h 15 min,
+peak 36.0 GB), ending with 35,264 markers, the count of run a0-preload-3.
+Most are end-of-line keep-out and shorts on M2 (``5_2_route.log``)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    241      0    235      0     36      0     70      0
+    EOL                  0   2349      0    364      0    134      0     16      0     52      0      0
+    Metal Spacing      828    800      0    979      0    133      0    261      0    722      0     26
+    Recheck             37   3449      0   2327      0    803      0    158      0     12      0      1
+    Short                0   2627     95   1250     17     69     43    208      3   1185      0      0
+    eolKeepOut           0  13701      0   1215      0    557      0     66      0    183      0     12
+
+The route was stopped there. Run a0-preload-3 needed three more
+iterations to reach 6,352 markers (9,445 and 8,238 after iterations 1 and
+2), and on this machine the whole route would have ended after the
+session.
+
+Global-route trial
+------------------
+
+The trial asked whether the router's time follows its markers, and whether
+more even layer use would cut them. On ``5_1_grt.odb`` (after all of the
+global-route stage's repair), a scratch session set the global-route
+adjustments to 0.6 on M2, 0.5 on M3, 0.35 on M4, 0.25 on M5 and 0.15 on M6
+and M7, routed globally again and started the detailed router with the
+flow's arguments, at 12 threads (script and logs in the build folder
+only). Pin access took 5.6 min and the global route 8.1 min, with overflow
+0 and 2.6% more wire (947,950 um):
+
+====== =================== ===================
+Layer  Demand, 0.25 each   Demand, trial
+====== =================== ===================
+M2     262,654             178,084
+M3     630,839             477,229
+M4     205,203             260,102
+M5     241,897             365,663
+M6     38,193              71,520
+M7     11,683              68,521
+====== =================== ===================
+
+The router's first iteration then took 49.4 min (CPU 9 h 3 min, peak
+37.0 GB) and ended with 26,755 markers, 24% fewer than 35,264::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    176      0    344      0     63      0     46      0
+    EOL                  0   1524      0    100      0    100      0     21      0     27      0      1
+    Metal Spacing      791    420      0    394      0    115      0    347      0    528      0     16
+    Recheck             21   3286      0   2320      0    895      0    224      0     12      0      0
+    Short                0   1063     24    449      5     40     56    275      3    546      0      4
+    eolKeepOut           0  11523      0    357      0    412      0     82      0    136      0      9
+
+Shorts fell from 5,497 to 2,465, but the end-of-line keep-out markers on M2
+at pin access (11,523) stayed, and the iteration took as long as before: its
+time follows the die and the wires it holds, not the markers. The flow
+keeps its adjustment of 0.25; the trial does not show that the route as a
+whole would end sooner, which only a whole route can show.

@@ -24,17 +24,25 @@ drop a uniform write whose credit has been returned. On that RTL the bench
 (twelve runs, with new reset sweeps in runs `reset_fabric` and
 `reset_shader`), the models and the function sign-off pass (see "Verification of the current
 RTL" below). A0 is being laid out again from a clean build of the current
-RTL. Run a0-preload-1 (record `runs/a0_preload_1.rst`) placed it and was
-stopped at detailed route, because its clock tree read 367.4 ps of insertion
-and 95.5 ps of skew at SS on the flow's estimate. Run a0-preload-2 (record
+RTL, and no run of it has yet passed detailed routing. Run a0-preload-1
+(record `runs/a0_preload_1.rst`) placed it and was stopped at detailed
+route, because its clock tree read 367.4 ps of insertion and 95.5 ps of
+skew at SS on the flow's estimate. Run a0-preload-2 (record
 `runs/a0_preload_2.rst`) built the tree again on that placement (360.4 and
 36.4 ps) and was stopped in detailed route for a better tree step. Run
-a0-preload-3 (record `runs/a0_preload_3.rst`) builds the tree of commit
+a0-preload-3 (record `runs/a0_preload_3.rst`) built the tree of commit
 682124e on the same placement (349.8 ps and 27.2 ps, against 350.6 and
-56.7 ps on run a0-depth-1) and goes on to GDS. Its tree and global route
-are done (latest sink 333.6 ps and spread 39.4 ps on the project's clock
-measure at global route), and detailed routing was running when this was
-written (iteration 3, 6,352 markers). B0 must then be built on it again, and both signed off again.
+56.7 ps on run a0-depth-1; latest sink 333.6 ps and spread 39.4 ps on the
+project's clock measure at global route); its detailed route was in
+iteration 3 when its session ended, and its build folder was lost with
+its machine. Run a0-preload-4 (record `runs/a0_preload_4.rst`, commit
+2b9330c) built the same placement, tree and global route again from a
+clean build, figure for figure, and ran the first detailed-route iteration
+(50.2 min, 35,264 markers) before it was stopped for a global-route trial
+that cut those markers by 24% but not the iteration's time. On this
+session's machine the stages took longer than on the last (global route
+75.2 min against 46.2), and detailed route alone would have outlasted the
+session. B0 must then be built on A0 again, and both signed off again.
 
 **The signed-off layouts below are of the RTL before commit a92eb23**
 (commit 027b396), so they are not the current design. They stay here as the
@@ -110,8 +118,8 @@ check. Power at sign-off was 125.5 mW at TT. The A0 hand-off views of run
 a0-depth-1 (`make handoff REV=a0`, 27.7 min) were built and read back: 11
 of 11 checks passed (Liberty against the block within 1.65 ps at SS, the
 SDC on the netlist within 0.00 ps of sign-off).
-`.ci/run` passed (11 of 11) on a clean clone of commit 1e7ff28 with 3
-cores in 22.1 min.
+`.ci/run` passed (12 of 12) on a clean clone of commit 3de94ec with 3
+cores in 39.1 min, beside a placement run at 12 threads.
 
 Run a0-port-2 (record `runs/a0_port_2.rst`), the A0 that B0 is built on,
 was signed off before (`SIGNOFF PASS`, 28 checks, and `--release` 29, at
@@ -298,19 +306,34 @@ of the ECO route retry, of the stale-placement stop and of the B0 coupling list 
 
 ## Open items
 
-- Layout of the current RTL: run a0-preload-3 (`make final NUM_CORES=12`
-  in a clone of commit 682124e, on run a0-preload-1's placement of commit
-  a92eb23) has its tree and global route; detailed routing was running when
-  this was written, and the post-route ECO, its passes and the finish are
-  still to come. Then come A0's finish, sign-off, own checks and
-  hand-off views, and B0 built on it with its sign-off, checks and hand-off
-  views. Until both sign off, the current design has no signed-off layout,
-  and the integration notes' figures are of runs a0-port-2 and b0-fix-2. No
-  ECO or metal patch stands for the RTL change: the build folders of the
-  earlier layouts were lost with their machine, so the change is laid out by
-  a new run.
-- B0 on run a0-depth-1 was never built; B0 will be built on run a0-preload-3
-  instead. The signed-off B0 (run b0-fix-2) stands on run a0-port-2, whose
+- Layout of the current RTL: no run has passed detailed routing. Run
+  a0-preload-4 (`make place` and `make final NUM_CORES=12` in a clean
+  clone of commit 2b9330c) reproduced runs a0-preload-1 and -3 through
+  global route and was stopped after the first detailed-route iteration.
+  Still to come: detailed route, the post-route ECO and clock pass, the Vt
+  swap and finish, A0's sign-off, own checks and hand-off views, and B0
+  built on it with its sign-off, checks and hand-off views. Until both sign
+  off, the current design has no signed-off layout, and the integration
+  notes' figures are of runs a0-port-2 and b0-fix-2. No ECO or metal patch
+  stands for the RTL change: the build folders of the earlier layouts were
+  lost with their machine, so the change is laid out by a new run.
+- Machine time: from an empty build, A0 to GDS takes longer than a working
+  session. On run a0-preload-4's machine, at 12 threads, synthesis to the
+  placement checks took 27.8 min, the tree 18.3, global route 75.2 and the
+  first of about six detailed-route iterations 50.2; on earlier machines
+  detailed route took 142.4 min, the ECO 62.6, the clock pass 58.5, the Vt
+  swap 3.8, the finish 23.9 and sign-off 54.0 (run a0-depth-1), and B0
+  adds about three hours. The build folder has not been kept between the
+  last three sessions, so each began again from synthesis. Commit 2b9330c
+  removes the separate hold pass and its route (51.1 min on run
+  a0-depth-1): the clock pass repairs hold itself. It has not yet run.
+- The global route puts most wire on M3 (38% usage) and little on M6 and M7
+  (3% and 1%). Adjustments rising to 0.6 on M2 cut the first detailed-route
+  iteration's markers by 24% but not its time (run a0-preload-4's trial);
+  whether the whole route ends sooner was not measured, and the flow keeps
+  0.25 on every layer.
+- B0 on run a0-depth-1 was never built; B0 will be built on the next A0
+  of the current RTL instead. The signed-off B0 (run b0-fix-2) stands on run a0-port-2, whose
   clock tree misses the insertion and skew targets (427.4 and 151.3 ps).
 - Clock insertion and skew were met on run a0-depth-1 with 5.3 ps and
   10.5 ps to spare, and only after the post-route ECO and the clock pass's
@@ -319,8 +342,8 @@ of the ECO route retry, of the stale-placement stop and of the B0 coupling list 
   long gate-level nets read over twice their estimated slew once routed. A
   lower slew bound for those nets at the tree step has not been tried. The
   tree step's gate moves, delay take-back and mixed-leaf balance (commits
-  a2715be and 682124e) are judged on placement estimates only; run
-  a0-preload-3 is the first to route them. The window step's late move
+  a2715be and 682124e) are judged on placement and global-route estimates
+  only; no run has routed them to the end yet. The window step's late move
   shifts every buffer that drives a sink over 345 ps, with no transition
   check and no count limit; it moved one buffer on run a0-depth-1.
 - B0's rounds repair on estimates for the nets they make, and each route
@@ -329,7 +352,8 @@ of the ECO route retry, of the stale-placement stop and of the B0 coupling list 
 - Release 1.0: not made. `make signoff` has not been run as one command
   from a clean checkout (about nine hours for A0, more than a working
   session: synthesis to placement 42 min, tree 15, global route 109,
-  detailed route 163, ECO 40 to 180, hold pass 40, clock pass 41, Vt swap
+  detailed route 163, ECO 40 to 180, hold pass 40 (gone since commit
+  2b9330c), clock pass 41, Vt swap
   3, finish 18, sign-off 23 at 12 cores; B0 adds about 3 hours: first
   round 60 min, second 55 to 110 with its retry, third 47, Vt and finish
   16). Run a0-depth-1 took 11.4 min for the tree, 70.9 for global route,
