@@ -131,3 +131,8 @@ at pin access (11,523) stayed, and the iteration took as long as before: its
 time follows the die and the wires it holds, not the markers. The flow
 keeps its adjustment of 0.25; the trial does not show that the route as a
 whole would end sooner, which only a whole route can show.
+
+The trial's second iteration stood at 40% after 23.0 min (20,709 markers)
+when it was stopped for the end of the session; run a0-preload-4's own
+second iteration had not been timed on this machine, so there is nothing to
+set it against.
