@@ -8,6 +8,19 @@ proc clock_emit {channel text} {
 
 # List the clock pins of flops and SRAMs
 
+# Load a routed database for timing, without the stage's SDC
+# The stage's SDC holds input delays with a reference pin, the register that was nearest the mean clock arrival when
+# it was written. The constraints, read again on the extraction (read_routed_timing), pick the pin anew, and OpenSTA
+# crashes once an input delay with a reference pin is replaced (sign-off's SDC helper says so). On run a0-preload-4
+# the ECO stopped so (signal 11 while seeding arrivals, twice), as the pin picked on the routed wires differed from
+# the stage's. The constraints are therefore the only SDC that these sessions read, as in the B0 ECO.
+proc load_routed_design {odb} {
+    source_env_var_if_exists PLATFORM_TCL
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/$odb
+    source $::env(LAYER_PARASITICS_FILE)
+}
+
 # Time a routed database: both corners from its extraction, then the constraints with the tree built
 # The port budgets count from the register clock pin nearest the mean clock arrival, which sign-off's SDC helper
 # (at_mean_arrival) picks when the constraints are read. Read before the extraction, it picks from arrivals without

@@ -1,8 +1,8 @@
 # Irwell-OPC post-route ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
 source [file join [file dirname [info script]] eco_route.tcl]
+load_routed_design 5_3_fillcell.odb
 set block [ord::get_db_block]
 
 # Count pins over their transition limit

@@ -15,8 +15,8 @@
 # pass. The pass routes once, and writes the database unchanged when it changed nothing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_4_eco.sdc
 source [file join [file dirname [info script]] eco_route.tcl]
+load_routed_design 5_4_eco.odb
 set block [ord::get_db_block]
 
 # The ECO writes this SPEF from its routed database after writing the database, so the two match

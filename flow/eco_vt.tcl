@@ -18,8 +18,8 @@ proc vt_setting {name default} {
 set vt_from [vt_setting IRWELL_VT_FROM 5_4_eco_clock]
 set vt_to [vt_setting IRWELL_VT_TO 5_5_eco_vt]
 set vt_limit [vt_setting IRWELL_VT_LIMIT 100]
-load_design $vt_from.odb $vt_from.sdc
 source [file join [file dirname [info script]] clock_report.tcl]
+load_routed_design $vt_from.odb
 set block [ord::get_db_block]
 
 set spef [vt_setting IRWELL_VT_SPEF $::env(OBJECTS_DIR)/$vt_from.spef]
