@@ -9,8 +9,11 @@ commit: the clock pass repairs hold itself and the separate hold pass is
 gone). Placement, tree and global route came out as on runs a0-preload-1
 and -3, figure for figure. Detailed routing was stopped after its first
 iteration, for a global-route trial that it could not have finished
-before the session's end, and the trial is recorded below. The run made no
-GDS, so it has no layout picture and no sign-off.
+before the session's end, and the trial is recorded below. The build
+folder was kept to the next session, where the run went on from the
+global-route database (``5_1_grt.odb``) with ``make final NUM_CORES=12`` in
+the same clone, pulled to commit bb98cb6 (records only since 2b9330c), and
+detailed routing ended with no marker (section "Detailed route, resumed").
 
 A first attempt
 ---------------
@@ -136,3 +139,41 @@ The trial's second iteration stood at 40% after 23.0 min (20,709 markers)
 when it was stopped for the end of the session; run a0-preload-4's own
 second iteration had not been timed on this machine, so there is nothing to
 set it against.
+
+Detailed route, resumed
+-----------------------
+
+The next session's machine kept the build folder. The flow's route stage
+started again from ``5_1_grt.odb`` (the trial's database was apart and not
+used), at 12 threads, with nothing else running. Markers and time by
+iteration (``5_2_route.log``)::
+
+    iteration        0        1        2      3      4     5
+    markers     35,264    9,445    8,238    606     12     0
+    minutes       42.9     57.8     44.5   29.4   10.4   0.8
+
+Pin access took 3.7 min and the stage 185.9 min (CPU 32 h 49 min, peak
+38.2 GB). The first iteration ended with the same markers as on the
+earlier machine, in 42.9 min against 50.2; the second took longest. The
+markers by iteration match run a0-depth-1's (35,527, 9,047, 8,446, 606,
+30, 0 in 142.4 min on an earlier machine). Wire length 798,705 um (M2
+124,213, M3 364,165, M4 144,315, M5 137,030, M6 21,167, M7 7,812) and
+772,068 vias.
+
+Post-route ECO
+--------------
+
+The ECO (``make eco-repair``, in ``make final``) stopped twice, about two
+minutes in, with signal 11 inside OpenSTA while it seeded arrivals from
+input delays (``sta::ArrivalVisitor::enqueueRefPinInputDelays``), at its
+first timing report. Its session loaded the routed database with the route
+stage's SDC, whose input delays name a reference pin (the register nearest
+the mean clock arrival when that SDC was written:
+``slice[0].u_slice.write_back_data[89]$_DFF_P_/CLK`` for clk_shader), and
+then read the constraints again on the extraction, which pick that pin
+anew and replace those input delays. Sign-off's SDC helper warns that
+OpenSTA crashes some time after such an input delay is replaced. Commit
+cfcbc75 loads the routed database in the ECO, the clock pass and the Vt
+swap without the stage's SDC, as the B0 ECO already did, so that the
+constraints are the only SDC that these sessions read. The third start
+passed its first report and went on.
