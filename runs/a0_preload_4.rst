@@ -177,3 +177,60 @@ cfcbc75 loads the routed database in the ECO, the clock pass and the Vt
 swap without the stage's SDC, as the B0 ECO already did, so that the
 constraints are the only SDC that these sessions read. The third start
 passed its first report and went on.
+
+On the extraction of the routed database, before the ECO
+(``5_4_eco.txt``)::
+
+    slack slow setup clk_shader WNS     -8.8 ps  TNS      -21.6 ps  failing      4
+    slack fast hold  clk_shader WNS     -5.7 ps  TNS      -10.5 ps  failing      2
+    slew before the ECO: 17 pins over their limit
+
+The repair put 25 buffers in the clock paths of port registers, split 8
+clock nets over 75 ps with 9 buffers (``delaynet_14_clk_shader`` at
+179.7 ps, ``clknet_2_0__leaf_clk_shader`` at 172.9 ps and
+``clknet_2_2__leaf_clk_shader`` at 169.8 ps among them, as on run
+a0-depth-1), inserted 36 buffers on 33 nets for slew, upsized two data
+drivers and added 71 hold buffers: 141 cells added and 2 resized, largest
+move 0.270 um, no unchanged cell moved. It routed 396 nets (148 of them
+torn up around the one net listed for a pin without access point)::
+
+    Markers by iteration    823   37   25   4   2   2   0
+    Route                   45.8 min (pin access 4.5, iterations 18.6 and 19.9, the rest under 1 min each), peak 37.8 GB
+    Stage time              68.9 min
+
+On the ECO's own extraction after its route::
+
+    slack slow setup clk_shader WNS     -0.1 ps  TNS       -0.1 ps  failing      2
+    slack fast hold  clk_shader WNS    -20.3 ps  TNS     -118.2 ps  failing     36
+    slew after the ECO: 0 pins over their limit
+    port registers after the ECO, clk_shader: 3107 at 318.6 ps mean, -20.8 to +28.1 ps from it
+
+The ECO's hold repair timed the clock nets of its own port and clock steps
+on placement estimates, and the routed tree moved those leaves: 36 hold
+misses at FF (27 data, 5 scan, 4 SRAM inputs), against 2 before the ECO.
+Run a0-depth-1's ECO left none (+2.3 ps), but run a0-eco-6's left three;
+the clock pass of commit 2b9330c repairs hold on this extraction for that
+reason.
+
+Clock pass with its hold repair
+-------------------------------
+
+``make eco-clock`` at commit cfcbc75, its first run since commit 2b9330c
+merged the hold pass into it (``5_4_eco_clock.txt``)::
+
+    eco_clock: 1 clock pins over 75 ps before the clock pass
+    eco: clknet_eco_2 at 80.2 ps, 1 slow loads 37.0 um away behind clkfix_0
+    window: pass 0, 11901 sinks, latest 345.5 ps (slice[3].u_slice.bank[0].u_bank.u_sram.u_macro/clk), earliest 268.8 ps (slice[3].u_slice.write_back_data[66]$_DFF_P_/CLK), spread 76.7 ps
+    window: slice[3].u_slice.bank[0].u_bank.u_sram.u_macro/clk at 345.5 ps; clkfix_0 moved from clknet_eco_2 to clknet_sram_12_0, ahead of clkeco_2
+    window: clkeco_2 drives nothing now, removed
+    window: pass 1, 11901 sinks, latest 340.7 ps (slice[1].u_slice.collector[0].source[1].slot[85]$_DFF_P_/CLK), earliest 270.7 ps (slice[3].u_slice.operand[164]$_DFF_P_/CLK), spread 69.9 ps
+    window: 6 buffers added, 6 kept
+    eco_clock: 7 cells added, 0 resized and 14 nets changed by the clock steps
+    [INFO RSZ-0046] Found 106 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 81 hold buffers.
+    eco_clock: 88 cells added, 0 resized and 175 nets changed by the clock pass with its hold repair
+
+The window step's six BUFx2 on slice 3's write-back leaves brought the
+earliest sinks up, and with them three scan hold misses at SS (9 scan and
+27 data at FF) before the hold repair, which took them all on. No
+unchanged cell moved.
