@@ -380,15 +380,15 @@ one whose files the run used.
      - `a0_preload_3.rst <a0_preload_3.rst>`_
    * - a0-preload-4
      - 2b9330c (clean build of a92eb23's RTL; clock pass that repairs hold
-       itself)
-     - first detailed-route iteration (35,264 markers, 50.2 min), stopped
-       for a global-route trial (0.6 to 0.15 by layer: 26,755 markers,
-       49.4 min); placement, tree and global route equal to runs
-       a0-preload-1 and -3
-     - +0.4 (after the global route's setup repair)
+       itself); ECO and later passes on cfcbc75 (routed database loaded
+       without the stage's SDC)
+     - Vt swap, finish cut off by the session's end; placement, tree and
+       global route equal to runs a0-preload-1 and -3; global-route trial
+       (0.6 to 0.15 by layer: 26,755 markers after iteration 0, 49.4 min)
+     - +23.6 (Vt swap's report, extracted)
      - 0
-     - +7.9 (stage's last report)
+     - -15.3 (2 SRAM inputs; Vt swap's report, extracted)
      - 0 (17.20%)
-     - 35,264 markers after iteration 0 (stopped)
-     - 9,008 (placement)
+     - 0 markers after iteration 5 (185.9 min); ECO and clock pass 0
+     - 10,564.8 (after the clock pass, without macros, taps and fill)
      - `a0_preload_4.rst <a0_preload_4.rst>`_

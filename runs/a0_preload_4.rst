@@ -234,3 +234,38 @@ The window step's six BUFx2 on slice 3's write-back leaves brought the
 earliest sinks up, and with them three scan hold misses at SS (9 scan and
 27 data at FF) before the hold repair, which took them all on. No
 unchanged cell moved.
+
+The route of its 175 changed nets::
+
+    Markers by iteration    216   11   5   0
+    Route                   47.5 min, peak 38.4 GB
+    Stage time              57.3 min
+
+On the pass's own extraction after its route::
+
+    slack slow setup clk_shader WNS     -0.1 ps  TNS       -0.1 ps  failing      2
+    slack slow hold  clk_shader WNS     11.6 ps  TNS        0.0 ps  failing      0
+    slack fast hold  clk_shader WNS    -15.3 ps  TNS      -19.4 ps  failing      2
+    eco_clock: 0 clock pins over 75 ps after the clock pass
+    window: after the clock pass, 11901 sinks, latest 340.9 ps (slice[1].u_slice.collector[0].source[1].slot[85]$_DFF_P_/CLK), earliest 269.1 ps (slice[3].u_slice.write_back_data[73]$_DFF_P_/CLK), spread 71.8 ps
+
+The hold repair had ended at +5.0 ps on its own view, in which its new
+nets and the window step's were placement estimates; once routed, two SRAM
+inputs at FF stayed at -15.3 ps (TNS -19.4 ps), against four SRAM misses
+before the pass. Their paths were not read in this session. A merged pass
+leaves no later hold repair on routed wires, so these two need a further
+round before sign-off.
+
+Vt swap
+-------
+
+``make eco-vt`` (2.2 min) swapped two slow drivers and 55 cells on the
+worst paths of the setup misses at SS to SLVT, and kept 2 for hold slack
+under 20 ps (``5_5_eco_vt.txt``)::
+
+    slack slow setup clk_shader WNS     23.6 ps  TNS        0.0 ps  failing      0
+    slack fast hold  clk_shader WNS    -15.3 ps  TNS      -19.4 ps  failing      2
+    eco_vt: 0 pins over their limit after the Vt swap
+
+The finish (``make finish``) started at 09:35 UTC and was cut off by the
+end of the session, so the run has no GDS, layout picture or sign-off yet.

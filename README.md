@@ -24,7 +24,7 @@ drop a uniform write whose credit has been returned. On that RTL the bench
 (twelve runs, with new reset sweeps in runs `reset_fabric` and
 `reset_shader`), the models and the function sign-off pass (see "Verification of the current
 RTL" below). A0 is being laid out again from a clean build of the current
-RTL, and no run of it has yet passed detailed routing. Run a0-preload-1
+RTL; it has reached the post-route passes but not sign-off. Run a0-preload-1
 (record `runs/a0_preload_1.rst`) placed it and was stopped at detailed
 route, because its clock tree read 367.4 ps of insertion and 95.5 ps of
 skew at SS on the flow's estimate. Run a0-preload-2 (record
@@ -35,14 +35,17 @@ a0-preload-3 (record `runs/a0_preload_3.rst`) built the tree of commit
 56.7 ps on run a0-depth-1; latest sink 333.6 ps and spread 39.4 ps on the
 project's clock measure at global route); its detailed route was in
 iteration 3 when its session ended, and its build folder was lost with
-its machine. Run a0-preload-4 (record `runs/a0_preload_4.rst`, commit
-2b9330c) built the same placement, tree and global route again from a
-clean build, figure for figure, and ran the first detailed-route iteration
-(50.2 min, 35,264 markers) before it was stopped for a global-route trial
-that cut those markers by 24% but not the iteration's time. On this
-session's machine the stages took longer than on the last (global route
-75.2 min against 46.2), and detailed route alone would have outlasted the
-session. B0 must then be built on A0 again, and both signed off again.
+its machine. Run a0-preload-4 (record `runs/a0_preload_4.rst`) laid A0 out again from a
+clean build (clone of commit 2b9330c, 12 threads): placement, tree and
+global route equal runs a0-preload-1 and -3 figure for figure. Its build
+folder was kept to the next session, where (clone pulled to commit
+cfcbc75) detailed route ended with no marker after six iterations
+(185.9 min), and the post-route ECO, the clock pass with its hold repair
+and the Vt swap ran. On the clock pass's extraction, after the Vt swap,
+the flow reads +23.6 ps of setup at SS and -15.3 ps of hold at FF on two
+SRAM inputs (2 misses), with the latest sink at 340.9 ps and a spread of
+71.8 ps at SS; the finish (GDS) was still running when the session's work
+landed, and A0 has not been signed off. B0 must then be built on A0 again, and both signed off again.
 
 **The signed-off layouts below are of the RTL before commit a92eb23**
 (commit 027b396), so they are not the current design. They stay here as the
@@ -306,27 +309,28 @@ of the ECO route retry, of the stale-placement stop and of the B0 coupling list 
 
 ## Open items
 
-- Layout of the current RTL: no run has passed detailed routing. Run
-  a0-preload-4 (`make place` and `make final NUM_CORES=12` in a clean
-  clone of commit 2b9330c) reproduced runs a0-preload-1 and -3 through
-  global route and was stopped after the first detailed-route iteration.
-  Still to come: detailed route, the post-route ECO and clock pass, the Vt
-  swap and finish, A0's sign-off, own checks and hand-off views, and B0
-  built on it with its sign-off, checks and hand-off views. Until both sign
-  off, the current design has no signed-off layout, and the integration
-  notes' figures are of runs a0-port-2 and b0-fix-2. No ECO or metal patch
-  stands for the RTL change: the build folders of the earlier layouts were
-  lost with their machine, so the change is laid out by a new run.
+- Layout of the current RTL: run a0-preload-4 has passed detailed routing
+  (no marker), the post-route ECO, the clock pass and the Vt swap, in the
+  build folder of a clone at commit cfcbc75 (`make final NUM_CORES=12`,
+  then `make eco-repair`, `eco-clock`, `eco-vt` and `finish` after the
+  ECO's crash was mended). Its finish was cut off by the end of the
+  session. Still open, in order: the finish (`make finish`), two FF hold
+  misses on SRAM inputs (worst -15.3 ps on the flow's extraction after
+  the clock pass's route; its hold repair had read +5.0 ps on estimates of
+  its own new nets), A0's sign-off, own checks and hand-off views, and B0
+  built on it with its sign-off, checks and hand-off views. Until both
+  sign off, the current design has no signed-off layout, and the
+  integration notes' figures are of runs a0-port-2 and b0-fix-2. No ECO or
+  metal patch stands for the RTL change: the build folders of the earlier
+  layouts were lost with their machine, so the change is laid out by a new
+  run.
 - Machine time: from an empty build, A0 to GDS takes longer than a working
-  session. On run a0-preload-4's machine, at 12 threads, synthesis to the
-  placement checks took 27.8 min, the tree 18.3, global route 75.2 and the
-  first of about six detailed-route iterations 50.2; on earlier machines
-  detailed route took 142.4 min, the ECO 62.6, the clock pass 58.5, the Vt
-  swap 3.8, the finish 23.9 and sign-off 54.0 (run a0-depth-1), and B0
-  adds about three hours. The build folder has not been kept between the
-  last three sessions, so each began again from synthesis. Commit 2b9330c
-  removes the separate hold pass and its route (51.1 min on run
-  a0-depth-1): the clock pass repairs hold itself. It has not yet run.
+  session. On run a0-preload-4's machines, at 12 threads, synthesis to the
+  placement checks took 27.8 min, the tree 18.3, global route 75.2,
+  detailed route 185.9 (six iterations), the ECO 68.9, the clock pass with
+  its hold repair 57.3 and the Vt swap 2.2; the finish took 23.9 and
+  sign-off 54.0 on run a0-depth-1, and B0 adds about three hours. The run
+  can go on only where the build folder is kept between sessions.
 - The global route puts most wire on M3 (38% usage) and little on M6 and M7
   (3% and 1%). Adjustments rising to 0.6 on M2 cut the first detailed-route
   iteration's markers by 24% but not its time (run a0-preload-4's trial);
