@@ -382,7 +382,7 @@ one whose files the run used.
      - 2b9330c (clean build of a92eb23's RTL; clock pass that repairs hold
        itself); ECO and later passes on cfcbc75 (routed database loaded
        without the stage's SDC)
-     - Vt swap, finish cut off by the session's end; placement, tree and
+     - GDS (finish), not signed off; placement, tree and
        global route equal to runs a0-preload-1 and -3; global-route trial
        (0.6 to 0.15 by layer: 26,755 markers after iteration 0, 49.4 min)
      - +23.6 (Vt swap's report, extracted)

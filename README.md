@@ -44,8 +44,10 @@ cfcbc75) detailed route ended with no marker after six iterations
 and the Vt swap ran. On the clock pass's extraction, after the Vt swap,
 the flow reads +23.6 ps of setup at SS and -15.3 ps of hold at FF on two
 SRAM inputs (2 misses), with the latest sink at 340.9 ps and a spread of
-71.8 ps at SS; the finish (GDS) was still running when the session's work
-landed, and A0 has not been signed off. B0 must then be built on A0 again, and both signed off again.
+71.8 ps at SS. The finish wrote the GDS (layout picture
+`runs/images/a0_preload_4.png`); in mode func the routed report reads
++23.6 ps setup at SS and +1.4 ps hold at FF, so the two misses are of the
+flow's constraints only. A0 has not been signed off yet. B0 must then be built on A0 again, and both signed off again.
 
 **The signed-off layouts below are of the RTL before commit a92eb23**
 (commit 027b396), so they are not the current design. They stay here as the
@@ -313,9 +315,9 @@ of the ECO route retry, of the stale-placement stop and of the B0 coupling list 
   (no marker), the post-route ECO, the clock pass and the Vt swap, in the
   build folder of a clone at commit cfcbc75 (`make final NUM_CORES=12`,
   then `make eco-repair`, `eco-clock`, `eco-vt` and `finish` after the
-  ECO's crash was mended). Its finish was cut off by the end of the
-  session. Still open, in order: the finish (`make finish`), two FF hold
-  misses on SRAM inputs (worst -15.3 ps on the flow's extraction after
+  ECO's crash was mended), and its finish wrote the GDS. Still open, in
+  order: the two FF hold misses on SRAM inputs in the flow's constraints
+  (none in mode func; mode shift not read) (worst -15.3 ps on the flow's extraction after
   the clock pass's route; its hold repair had read +5.0 ps on estimates of
   its own new nets), A0's sign-off, own checks and hand-off views, and B0
   built on it with its sign-off, checks and hand-off views. Until both
