@@ -278,9 +278,11 @@ def main():
                 report.append(f"  {mode:6s} {corner:6s} {kind:6s}" + "".join(f" {counts[name]:8d}"
                               for name, _ in HOLD_BUCKETS) + f" {len(slacks):6d}")
             for endpoint, (_, slack) in found["hold"].items():
+                # The session lists only misses, with slack to 0.01 ps, so a miss printed as -0.00 still needs 0.01 ps
+                need = max(-slack, 0.01)
                 shortfall = needs.setdefault(endpoint, {})
-                if -slack > shortfall.get(corner, 0.0):
-                    shortfall[corner] = -slack
+                if need > shortfall.get(corner, 0.0):
+                    shortfall[corner] = need
                     if corner == "FF" or endpoint not in paths:
                         paths[endpoint] = found["path"].get(endpoint, [])
 
