@@ -381,14 +381,19 @@ one whose files the run used.
    * - a0-preload-4
      - 2b9330c (clean build of a92eb23's RTL; clock pass that repairs hold
        itself); ECO and later passes on cfcbc75 (routed database loaded
-       without the stage's SDC)
-     - GDS (finish), not signed off; placement, tree and
-       global route equal to runs a0-preload-1 and -3; global-route trial
-       (0.6 to 0.15 by layer: 26,755 markers after iteration 0, 49.4 min)
-     - +23.6 (Vt swap's report, extracted)
+       without the stage's SDC); sign-off and checks at b898b85, the B0
+       estimate again at 9b4e6dd
+     - GDS and sign-off (``SIGNOFF PASS``, 28 checks); project's checks
+       14 of 14, clock insertion 340.9 ps and skew 71.8 ps at SS
+       (extracted); placement, tree and global route equal to runs
+       a0-preload-1 and -3; global-route trial (0.6 to 0.15 by layer:
+       26,755 markers after iteration 0, 49.4 min)
+     - +27.1 (sign-off, func; +23.6 in the Vt swap's report)
      - 0
-     - -15.3 (2 SRAM inputs; Vt swap's report, extracted)
+     - +1.4 (sign-off, both modes; -15.3 on 2 SRAM inputs in the flow's
+       own constraints, which no mode has)
      - 0 (17.20%)
-     - 0 markers after iteration 5 (185.9 min); ECO and clock pass 0
+     - 0 markers after iteration 5 (185.9 min); ECO and clock pass 0;
+       sign-off ``drc`` passes
      - 10,564.8 (after the clock pass, without macros, taps and fill)
      - `a0_preload_4.rst <a0_preload_4.rst>`_

@@ -285,5 +285,67 @@ constraints ``func.sdc``)::
     slack fast hold  clk_fabric WNS     12.4 ps  TNS        0.0 ps  failing      0
 
 So the two SRAM hold misses of the flow's own constraints, which leave
-``scan_mode`` free, are not in mode func; mode shift and the two paths
-were not read in this session. Sign-off has not been run on this GDS.
+``scan_mode`` free, are not in mode func. In mode shift the same report
+reads +4,658.4 ps of setup at SS and +4.7 ps of hold at FF for
+``clk_shader``, with no miss. The two paths themselves were not read: no
+mode of sign-off has them, and sign-off's ``slack`` below passes.
+
+Sign-off
+--------
+
+``signoff run signoff/irwell_opc.toml -j 12 --record`` in the run's clone
+at commit b898b85 (39.6 min, 14:32 to 15:12 UTC, beside the project's
+checks and B0's first repair): ``SIGNOFF PASS irwell_opc: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``. A first
+start in the clone reported ``lock`` as not applicable, as the clone had
+no locked limits beside it; it was stopped at once and started again with
+them in place, and ``lock`` passed. From sign-off's report::
+
+    setup/func/SS   +27.1 ps  wb_valid to slice[3].u_slice.u_write_back_gate.u_macro/ENA
+    setup/func/TT  +166.3 ps; FF +242.7 ps; shift +4,648.8 ps at SS
+    hold/func/SS    +11.6 ps  slice[3].u_slice.write_back_data[74] to [69]/SI
+    hold/func/TT     +4.7 ps; FF +1.4 ps (same path), and the same in shift
+    port_skew       clk_shader 27.2 ps at SS, 22.8 at TT, 21.9 at FF (at most 50)
+    slew (clocks)   flop clock pins 36.8 ps at TT (at most 60)
+    electrical      worst data pin place39744/A 89.6 ps at SS (at most 100)
+    ir              VDD 2.15% (15 mV), VSS 1.62% (11.3 mV)
+    power           125.6 mW at TT on the workload run
+    figures         synth_cells 44,874, cell area 10,564.8 um2, wire 798,636 um
+
+The worst hold path at every corner is a scan input (``SI``) fed from a
+neighbouring flop of the same register: 1.4 ps at FF is the thinnest
+margin on the block. B0's 10 ps of hold uncertainty makes its ECO repair
+it.
+
+Project's checks
+----------------
+
+``make checks SPEF=.../6_final.spef`` on the final database, beside
+sign-off: 13 of 14 passed on the first run, and
+``b0_eco_instances_pct`` stopped on an empty ``max()``. One scan input
+missed hold at FF under B0's constraints by less than 0.005 ps, which
+the timing session prints as ``-0.00``; the estimate then gave that
+endpoint no need at all. Commit 9b4e6dd gives such a miss 0.01 ps, and
+the check run again (12.5 min) passed; the summary over all 14 records::
+
+    scan_shift                       32  32               PASS
+    xprop_control                     0  0                PASS
+    clock_insertion_ps            340.9  350.0            PASS
+    clock_skew_ps                  71.8  80.0             PASS
+    clock_transition_ps            74.5  75.0             PASS
+    slvt_share_pct                 3.78  35.0             PASS
+    hold_buffer_area_pct           8.22  10.0             PASS
+    utilization_pct               49.93  [41.0, 51.0]     PASS
+    aspect_ratio                    1.6  [1.5, 1.7]       PASS
+    b0_eco_instances_pct          0.124  4.0              PASS
+    14 passed, 0 failed
+
+Clock insertion at TT and FF is 269.9 and 232.4 ps, skew 64.7 and
+63.2 ps. The worst clock pin is an SRAM's clock behind its read gate
+(``slice[1].u_slice.bank[3].u_bank.u_read_gate.u_macro/CLK``): 74.5 ps
+at SS, 69.7 at TT and 71.1 at FF, 0.5 ps under the 75 ps limit. The B0
+estimate counts 4 hold endpoints and 586 data nets over 75 ps under B0's
+constraints, for 85 added instances (0.12% of 68,825). The X check read
+the synthesized netlist, as Icarus cannot read the RTL
+(``opc_lane_slice.sv`` line 63), and found no unknown control output in
+555 samples.

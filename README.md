@@ -9,7 +9,7 @@ buses. It is one flat block, `irwell_opc`, on ASAP7 at 1.0 GHz at the SS
 corner, with operand collectors, a bank arbiter, read and dispatch crossbars
 and a preload stream on an 800 MHz fabric clock.
 
-![Layout of run a0-depth-1, the last signed-off A0, of the RTL before commit a92eb23](runs/images/a0_depth_1.png)
+![Layout of run a0-preload-4, the signed-off A0 of the current RTL (commit a92eb23)](runs/images/a0_preload_4.png)
 
 The documents are in `doc/`: the specification (the plan, with floorplan and
 clocking), the interface (every port, register and ordering rule), the
@@ -17,121 +17,97 @@ design review table and the models.
 
 ## Status
 
-**The current RTL (commit a92eb23) is not laid out yet.** Commit a92eb23
-changed the preload parser: it pops no beat in the cycle before the shader
-reset takes hold, so that a fabric reset inside a shader reset can no longer
-drop a uniform write whose credit has been returned. On that RTL the bench
-(twelve runs, with new reset sweeps in runs `reset_fabric` and
-`reset_shader`), the models and the function sign-off pass (see "Verification of the current
-RTL" below). A0 is being laid out again from a clean build of the current
-RTL; it has reached the post-route passes but not sign-off. Run a0-preload-1
-(record `runs/a0_preload_1.rst`) placed it and was stopped at detailed
-route, because its clock tree read 367.4 ps of insertion and 95.5 ps of
-skew at SS on the flow's estimate. Run a0-preload-2 (record
-`runs/a0_preload_2.rst`) built the tree again on that placement (360.4 and
-36.4 ps) and was stopped in detailed route for a better tree step. Run
-a0-preload-3 (record `runs/a0_preload_3.rst`) built the tree of commit
-682124e on the same placement (349.8 ps and 27.2 ps, against 350.6 and
-56.7 ps on run a0-depth-1; latest sink 333.6 ps and spread 39.4 ps on the
-project's clock measure at global route); its detailed route was in
-iteration 3 when its session ended, and its build folder was lost with
-its machine. Run a0-preload-4 (record `runs/a0_preload_4.rst`) laid A0 out again from a
-clean build (clone of commit 2b9330c, 12 threads): placement, tree and
-global route equal runs a0-preload-1 and -3 figure for figure. Its build
-folder was kept to the next session, where (clone pulled to commit
-cfcbc75) detailed route ended with no marker after six iterations
-(185.9 min), and the post-route ECO, the clock pass with its hold repair
-and the Vt swap ran. On the clock pass's extraction, after the Vt swap,
-the flow reads +23.6 ps of setup at SS and -15.3 ps of hold at FF on two
-SRAM inputs (2 misses), with the latest sink at 340.9 ps and a spread of
-71.8 ps at SS. The finish wrote the GDS (layout picture
-`runs/images/a0_preload_4.png`); in mode func the routed report reads
-+23.6 ps setup at SS and +1.4 ps hold at FF, so the two misses are of the
-flow's constraints only. A0 has not been signed off yet. B0 must then be built on A0 again, and both signed off again.
+**A0 of the current RTL (commit a92eb23) is signed off: run a0-preload-4
+gives `SIGNOFF PASS` for `irwell_opc` (28 checks, at commit b898b85;
+figures in `runs/signoff.csv`), and the project's own checks pass, 14 of
+14 (the B0 estimate at commit 9b4e6dd): clock insertion 340.9 ps and skew
+71.8 ps over every sink at SS on the extraction, against 350 and 80 ps.**
+Its hand-off views: see "A0 hand-off views" below.
 
-**The signed-off layouts below are of the RTL before commit a92eb23**
-(commit 027b396), so they are not the current design. They stay here as the
-last signed-off figures and as the reference for the new run.
+**B0 of the current RTL is not signed off yet.** It is being built on run
+a0-preload-4's final database (run b0-preload-1, `make b0` at 12 threads).
+The last signed-off B0, run b0-fix-2 (`SIGNOFF PASS`, 29 checks, at commit
+973d2e4), is of the RTL before commit a92eb23 and stands on run a0-port-2.
+Release 1.0 is not made: `make signoff` has not been run as one command
+from a clean checkout.
 
-**A0: run a0-depth-1 gives `SIGNOFF PASS` for `irwell_opc` (28 checks,
-at commit 3a9d6c7; figures in `runs/signoff.csv`), and the project's own
-checks pass, 14 of 14: clock insertion 344.7 ps and skew 69.5 ps over every
-sink at SS on the extraction, against 350 and 80 ps.
-`signoff run --release` on the same build gives `SIGNOFF PASS` (29 checks,
-the record check among them, at commit fa8b4e8).
-B0: the signed-off B0 is still run b0-fix-2 (`SIGNOFF PASS`, 29 checks, at
-commit 973d2e4), which is built on the earlier A0, run a0-port-2, whose own
-clock insertion and skew fail (427.4 and 151.3 ps). Release 1.0 is not
-made: `make signoff` has not been run as one command from a clean
-checkout.**
+Commit a92eb23 changed the preload parser: it pops no beat in the cycle
+before the shader reset takes hold, so that a fabric reset inside a shader
+reset can no longer drop a uniform write whose credit has been returned.
+Its layout took four runs (records in `runs/`): run a0-preload-1 placed it
+and was stopped at detailed route for its clock tree (367.4 ps of insertion
+and 95.5 ps of skew at SS on the flow's estimate); runs a0-preload-2 and -3
+built the tree again on that placement, and -3's build folder was lost with
+its machine during detailed route. Run a0-preload-4 (record
+`runs/a0_preload_4.rst`) laid it out again from a clean build (clone of
+commit 2b9330c, 12 threads; placement, tree and global route equal runs
+a0-preload-1 and -3 figure for figure), and went on over two more sessions
+in the same build folder: detailed route ended with no marker after six
+iterations (185.9 min), then the post-route ECO, the clock pass with its
+hold repair and the Vt swap ran at commit cfcbc75, the finish wrote the GDS,
+and sign-off and the project's checks ran at commit b898b85. What closed
+the clock targets, on the project's clock measure (SS, the port driven by
+the constraints' BUFx4, extracted wires after detailed route):
 
-Run a0-depth-1 (record `runs/a0_depth_1.rst`) builds the clock tree of
-commit 9dbbdaa (branches split 80:20, clock gates in clusters of 2 within
-20 um) on run a0-rebuild-1's placement, and took two sessions at 12
-threads: tree, global and detailed route at commit 9dbbdaa, the post-route
-ECO and its hold pass at commit 3841533, then the clock pass, the Vt swap,
-the finish, the project's checks and sign-off at commit 3a9d6c7. What
-closed the clock targets, on the probe's and the check's measure (SS, the
-port driven by the constraints' BUFx4, extracted wires):
-
-| Step | Latest sink | Earliest sink | Skew |
+| Step | Latest sink | Earliest sink | Spread |
 |---|---|---|---|
-| Detailed route, before the ECO | 360.8 ps | 247.9 ps | 112.9 ps |
-| After the ECO (clock nets over 75 ps split, port-register groups moved) | 348.9 ps | 270.8 ps | 78.2 ps |
-| After the clock pass's window step (commits 2b3fd8d, 3a9d6c7) | 344.7 ps | 275.3 ps | 69.5 ps |
-| Final database, project's check | 344.7 ps | 275.3 ps | 69.5 ps |
+| Tree step (placement estimate, flow's report) | 349.8 ps | 322.7 ps | 27.2 ps |
+| After the ECO, before the clock pass's window step | 345.5 ps | 268.8 ps | 76.7 ps |
+| After the window step (one buffer hung higher, six window buffers) | 340.7 ps | 270.7 ps | 69.9 ps |
+| Final database, project's check | 340.9 ps | 269.1 ps | 71.8 ps |
 
-The tree step balances on placement estimates, which differed from the
-extraction by up to 37 ps at a sink; two long gate-level nets of the macro
-tree (178.7 and 181.2 um) read 182.6 and 165.6 ps extracted against under 75 ps
-estimated, and made slices 0 and 3 late. The ECO's clock-net repair split
-them. The window step then works on the routed extraction: the buffer of
-the one sink over 345 ps (an SRAM behind a chain buffer that the ECO had
-added) is hung one stage higher, and the sinks more than 70 ps before the
-latest move behind a BUFx2 (here nine bank command registers, in two
-groups).
-
-Figures below name their run. Run a0-depth-1's sign-off was run at commit
-3a9d6c7 in the run's build folder. Every layout figure in the table is of
-the RTL before commit a92eb23.
+Figures below name their run. Run a0-preload-4's sign-off ran at commit
+b898b85 in the run's build folder (39.6 min at 12 jobs).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825), the same on the current RTL | a0-depth-1 sign-off `bench`; function sign-off of the current RTL | met |
-| Latency without bank conflicts | at most 7 cycles | 7, the same on the current RTL | a0-depth-1 sign-off `bench`; function sign-off of the current RTL | met |
-| Bench, coverage, mutants, gate-level simulation | pass | pass; on the current RTL bench, coverage and mutants pass, gate-level simulation not run | a0-depth-1 sign-off; function sign-off of the current RTL | met on a0-depth-1 |
-| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-depth-1 sign-off | met |
-| Cells | at most 110,000 planned | 44,840 synthesized (sign-off's count); 68,193 standard cells after the clock pass, taps and fill aside, and 18 macros | a0-depth-1 sign-off and ECO report | met |
-| Utilization and aspect | 46%, 1.6:1 | 49.83% routed; 1.600 | a0-depth-1 own checks | met |
-| Setup, every mode and corner | not negative | +37.7 ps (func, SS); TT +219.4, FF +283.6; shift +4,640.1 at SS; TNS 0 | a0-depth-1 sign-off | met |
-| Hold, every mode and corner | not negative | +5.8 ps at FF, +11.3 ps at TT, +18.9 ps at SS, both modes | a0-depth-1 sign-off | met |
-| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 344.7 ps and 69.5 ps at SS (extracted, from the port with the constraints' BUFx4; TT 268.4 and 54.9, FF 226.8 and 49.0) | a0-depth-1 own check | met |
-| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 20.3 ps at SS, 17.2 ps at TT, 15.5 ps at FF | a0-depth-1 sign-off | met |
-| SLVT share | at most 35% of cells | 3.84% | a0-depth-1 own check | met |
-| Hold buffers | under 10% of cell area | 7.54% | a0-depth-1 own check | met |
-| Maximum transition | 100 ps | 91.0 ps at SS (`u_uniform.route_delay[33]/D`), none over | a0-depth-1 sign-off | met |
-| Clock-net transition, every corner | at most 75 ps | 70.0 ps at SS, 65.7 at TT, 63.5 at FF, none over (extracted, own check); flop clock pins at TT 44.8 ps against sign-off's 60 ps | a0-depth-1 own check and sign-off | met |
-| Static IR drop | at most 3% per rail | 1.99% on VDD (13.9 mV), 1.60% on VSS (11.2 mV), at the 28 bump points of each rail | a0-depth-1 sign-off | met |
-| DRC | clean | no marker beyond the rules that stock blocks break | a0-depth-1 sign-off | met |
-| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-depth-1 own check | met |
-| Control outputs after reset | never unknown | none unknown (four-state simulation) | a0-depth-1 own check | met |
-| B0 ECO allowance | at most 4% of A0's instances | 1,899 added (2.76% of 68,835) on run b0-fix-2, on run a0-port-2; 0.107% estimated by the own check on run a0-depth-1 | b0-fix-2 B0 check; a0-depth-1 own check | met on the old A0; not built on the new one |
+| Throughput, shader-trace workload | at least 700 per mille | 828 (Python model: 825) | a0-preload-4 sign-off `bench` | met |
+| Latency without bank conflicts | at most 7 cycles | 7 | a0-preload-4 sign-off `bench` | met |
+| Bench, coverage, mutants, gate-level simulation | pass | pass (`gatesim` 24 of 24) | a0-preload-4 sign-off | met |
+| Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-preload-4 sign-off | met |
+| Cells | at most 110,000 planned | 44,874 synthesized (sign-off's count); 68,807 standard cells after the clock pass, taps and fill aside, and 18 macros | a0-preload-4 sign-off and own check | met |
+| Utilization and aspect | 46%, 1.6:1 | 49.93% routed; 1.600 | a0-preload-4 own checks | met |
+| Setup, every mode and corner | not negative | +27.1 ps (func, SS); TT +166.3, FF +242.7; shift +4,648.8 at SS; TNS 0 | a0-preload-4 sign-off | met |
+| Hold, every mode and corner | not negative | +1.4 ps at FF, +4.7 ps at TT, +11.6 ps at SS, both modes | a0-preload-4 sign-off | met |
+| Clock insertion and skew, every sink | at most 350 ps and 80 ps | 340.9 ps and 71.8 ps at SS (extracted, from the port with the constraints' BUFx4; TT 269.9 and 64.7, FF 232.4 and 63.2) | a0-preload-4 own check | met |
+| Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 27.2 ps at SS, 22.8 ps at TT, 21.9 ps at FF | a0-preload-4 sign-off | met |
+| SLVT share | at most 35% of cells | 3.78% | a0-preload-4 own check | met |
+| Hold buffers | under 10% of cell area | 8.22% | a0-preload-4 own check | met |
+| Maximum transition | 100 ps | 89.6 ps at SS (`place39744/A`), none over | a0-preload-4 sign-off | met |
+| Clock-net transition, every corner | at most 75 ps | 74.5 ps at SS, 69.7 at TT, 71.1 at FF, none over (extracted, own check; an SRAM clock behind its read gate); flop clock pins at TT 36.8 ps against sign-off's 60 ps | a0-preload-4 own check and sign-off | met |
+| Static IR drop | at most 3% per rail | 2.15% on VDD (15.0 mV), 1.62% on VSS (11.3 mV), at the 28 bump points of each rail | a0-preload-4 sign-off | met |
+| DRC | clean | no marker beyond the rules that stock blocks break | a0-preload-4 sign-off | met |
+| Scan | 32 chains, none mixing clocks | 32 chains shift in simulation | a0-preload-4 own check | met |
+| Control outputs after reset | never unknown | none unknown (four-state simulation of the synthesized netlist) | a0-preload-4 own check | met |
+| B0 ECO allowance | at most 4% of A0's instances | 85 estimated (0.124% of 68,825) by the own check on run a0-preload-4; B0 not yet built on it | a0-preload-4 own check | estimate met |
 
 Sign-off's `electrical` check holds A0's clock pins to 100 ps, not to the
 SDC's `-clock_path` 75 ps; the 75 ps figure is the project's own clock-tree
-check. Power at sign-off was 125.5 mW at TT. The A0 hand-off views of run
-a0-depth-1 (`make handoff REV=a0`, 27.7 min) were built and read back: 11
-of 11 checks passed (Liberty against the block within 1.65 ps at SS, the
-SDC on the netlist within 0.00 ps of sign-off).
+check. Power at sign-off was 125.6 mW at TT. The thinnest margin on the
+block is hold at FF, +1.4 ps, on a scan input fed from a neighbouring flop
+of its own register (`slice[3].u_slice.write_back_data[74]` to `[69]/SI`).
+The flow's own constraints, which leave `scan_mode` free, read two SRAM
+inputs at -15.3 ps of hold at FF; no mode of sign-off has those paths, and
+they were not read further.
+
+### A0 hand-off views
+
+`make handoff REV=a0` on run a0-preload-4's final database is being run;
+its result is not in yet. The views of run a0-depth-1, of the earlier
+RTL, passed 11 of 11 read-back checks.
+
+### Earlier signed-off layouts, of the RTL before commit a92eb23
+
+Run a0-depth-1 (record `runs/a0_depth_1.rst`, commit 3a9d6c7) was the
+signed-off A0 of the RTL before commit a92eb23 (`SIGNOFF PASS`, 28 checks;
+`--release` 29 at commit fa8b4e8): setup +37.7 ps at SS, hold +5.8 ps at
+FF, clock insertion 344.7 ps and skew 69.5 ps at SS. Run a0-port-2 (record
+`runs/a0_port_2.rst`, `SIGNOFF PASS` at commit 44b8e86) is the A0 that the
+signed-off B0, run b0-fix-2, stands on; its clock insertion and skew fail
+the project's check (427.4 and 151.3 ps). Neither is the current design.
+
 `.ci/run` passed (12 of 12) on a clean clone of commit 3de94ec with 3
 cores in 39.1 min, beside a placement run at 12 threads.
-
-Run a0-port-2 (record `runs/a0_port_2.rst`), the A0 that B0 is built on,
-was signed off before (`SIGNOFF PASS`, 28 checks, and `--release` 29, at
-commits 44b8e86 and e3132a9): setup +19.7 ps at SS, hold +5.2 ps at FF,
-IR 2.35% and 1.95%, worst data pin 99.3 ps, its own checks passing apart
-from clock insertion and skew. Its build came from commit e0451f7's flow
-(run a0-rebuild-1) with commit 44b8e86's clock pass, Vt swap and finish.
 
 ## RTL
 
@@ -152,13 +128,9 @@ a reason from a report, a review or a failing test.
 | Bad inputs of the models | `make model-selftest` | all nine Murphi edits fail with their own messages, among them a pop in the cycle before the pipeline reset (`popped uniform write lost to the configuration reset`) | 01651bb |
 | Fabric reset inside a shader reset, on the parser before the change | `make bench-reset-selftest` | run `reset_fabric` fails in the boundary trial of every phase (`constant 776 is 2e573350 in lane 0 of opd_src0, the credited packet wrote dbfdb28b`) | e2f772b |
 
-Sign-off's gate-level simulation, equivalence and every layout check of the
-current RTL wait for run a0-preload-3. As a probe only, runs `reset_fabric`,
-`reset_shader`, `preload`, `reset_min` and `workload` were built by hand on
-the synthesized netlist of run a0-preload-1 (commit a92eb23), with cell
-models that Yosys wrote from the kit's TT Liberty, and passed from a random
-start and from all ones with the same sweep boundaries as on the RTL. No
-script for the probe is kept; sign-off's `gatesim` is the check.
+Sign-off's gate-level simulation (24 of 24), equivalence, RTL match and
+every layout check of the current RTL passed on run a0-preload-4 (commit
+b898b85); see "Status".
 
 The specification's 46% utilization and 1.6:1 aspect give this outline, from
 6,949.1 um2 of synthesized cells, 910.7 um2 for the scan flops and
@@ -311,21 +283,17 @@ of the ECO route retry, of the stale-placement stop and of the B0 coupling list 
 
 ## Open items
 
-- Layout of the current RTL: run a0-preload-4 has passed detailed routing
-  (no marker), the post-route ECO, the clock pass and the Vt swap, in the
-  build folder of a clone at commit cfcbc75 (`make final NUM_CORES=12`,
-  then `make eco-repair`, `eco-clock`, `eco-vt` and `finish` after the
-  ECO's crash was mended), and its finish wrote the GDS. Still open, in
-  order: the two FF hold misses on SRAM inputs in the flow's constraints
-  (none in mode func; mode shift not read) (worst -15.3 ps on the flow's extraction after
-  the clock pass's route; its hold repair had read +5.0 ps on estimates of
-  its own new nets), A0's sign-off, own checks and hand-off views, and B0
-  built on it with its sign-off, checks and hand-off views. Until both
-  sign off, the current design has no signed-off layout, and the
-  integration notes' figures are of runs a0-port-2 and b0-fix-2. No ECO or
-  metal patch stands for the RTL change: the build folders of the earlier
-  layouts were lost with their machine, so the change is laid out by a new
-  run.
+- B0 of the current RTL: A0 (run a0-preload-4) is signed off, and B0 is
+  being built on its final database (run b0-preload-1). Until B0 of the
+  current RTL signs off, the signed-off B0 is run b0-fix-2, of the RTL
+  before commit a92eb23 on run a0-port-2, and the integration notes'
+  figures are of runs a0-port-2 and b0-fix-2. No ECO or metal patch stands
+  for the RTL change: the build folders of the earlier layouts were lost
+  with their machine, so the change was laid out by a new run.
+- A0's hold margin at FF is +1.4 ps at sign-off, on a scan input fed by a
+  neighbouring flop of its own register; the flow's constraints, which
+  leave `scan_mode` free, read two SRAM inputs at -15.3 ps that no mode of
+  sign-off has. Those two paths were not read.
 - Machine time: from an empty build, A0 to GDS takes longer than a working
   session. On run a0-preload-4's machines, at 12 threads, synthesis to the
   placement checks took 27.8 min, the tree 18.3, global route 75.2,
