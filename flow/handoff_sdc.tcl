@@ -3,9 +3,11 @@
 source [file join [file dirname [info script]] handoff_common.tcl]
 source $::env(HANDOFF_SETTINGS)
 
-# Read the block at every corner
-# The port budgets then count from the register nearest the mean clock arrival at all three corners.
-read_block {SS TT FF}
+# Read the block at SS alone, as sign-off reads each corner in a session of its own
+# The port budgets then count from the register that sign-off picks at SS, where setup binds. With all three corners
+# loaded, run a0-preload-4's flat SDC counted wb_valid's budget from another register, whose clock came 3.4 ps later,
+# and read setup 3.45 ps under sign-off's.
+read_block {SS}
 
 # Read the mode as sign-off does
 set mode $::env(HANDOFF_MODE)
