@@ -302,7 +302,7 @@ no locked limits beside it; it was stopped at once and started again with
 them in place, and ``lock`` passed. From sign-off's report::
 
     setup/func/SS   +27.1 ps  wb_valid to slice[3].u_slice.u_write_back_gate.u_macro/ENA
-    setup/func/TT  +166.3 ps; FF +242.7 ps; shift +4,648.8 ps at SS
+    setup/func/TT  +166.3 ps; FF +242.7 ps; shift +4,521.6 ps at SS (clk_fabric)
     hold/func/SS    +11.6 ps  slice[3].u_slice.write_back_data[74] to [69]/SI
     hold/func/TT     +4.7 ps; FF +1.4 ps (same path), and the same in shift
     port_skew       clk_shader 27.2 ps at SS, 22.8 at TT, 21.9 at FF (at most 50)
@@ -349,3 +349,34 @@ constraints, for 85 added instances (0.12% of 68,825). The X check read
 the synthesized netlist, as Icarus cannot read the RTL
 (``opc_lane_slice.sv`` line 63), and found no unknown control output in
 555 samples.
+
+Hand-off views
+--------------
+
+``make handoff REV=a0`` at commit 9b4e6dd (20.3 min, beside B0's first
+route) built every view, and its read-back passed 11 of 11, but the two
+mode checks said ``no sign-off run on this database to compare with``:
+sign-off had written its report outside ``build/signoff``. With that
+report linked in, the read-back (commit 9b4e6dd) gave::
+
+    handoff-check: sdc_func: FAIL read on the netlist with SS parasitics: worst setup +23.63 ps, hold +11.60 ps;
+      sign-off's run on this database read +27.07 and +11.60 ps, 3.45 ps apart (limit 2.0 ps)
+    handoff-check: 10 passed, 1 failed (sdc_func)
+
+Both read the same path, ``wb_valid`` to the clock gate
+``slice[3].u_slice.u_write_back_gate.u_macro/ENA``. Sign-off's effective
+SDC at SS counts the port's budget from
+``slice[2].u_slice.bank[1].u_bank.command_address[7]``'s clock pin
+(323.7 ps); the flat SDC, written with all three corners loaded, from
+``slice[3].u_slice.collector[2].source[0].slot[34]``'s (327.1 ps). Commit
+4ad9f17 writes the flat SDC from the block at SS alone, as sign-off reads
+each corner. Run again there (12.0 min)::
+
+    handoff-check: sdc_func: PASS ... worst setup +27.07 ps, hold +11.60 ps; sign-off's run on this database
+      read +27.07 and +11.60 ps, 0.00 ps apart (limit 2.0 ps)
+    handoff-check: sdc_shift: PASS ... +4521.58 ps, hold +11.60 ps ... 0.00 ps apart
+    handoff-check: liberty_SS: PASS 2332 ports ... setup differs by at most +1.44 ps (opd_src1[503]),
+      hold by -1.32 ps (opd_src1[503]), limit 2.0 ps
+    handoff-check: liberty_TT: PASS ... +1.35 ps, -1.18 ps
+    handoff-check: liberty_FF: PASS ... +1.15 ps, -1.21 ps
+    handoff-check: 11 passed, 0 failed

@@ -67,7 +67,7 @@ b898b85 in the run's build folder (39.6 min at 12 jobs).
 | Equivalence, RTL match, structure, crossings, LVS, routing | pass | pass | a0-preload-4 sign-off | met |
 | Cells | at most 110,000 planned | 44,874 synthesized (sign-off's count); 68,807 standard cells after the clock pass, taps and fill aside, and 18 macros | a0-preload-4 sign-off and own check | met |
 | Utilization and aspect | 46%, 1.6:1 | 49.93% routed; 1.600 | a0-preload-4 own checks | met |
-| Setup, every mode and corner | not negative | +27.1 ps (func, SS); TT +166.3, FF +242.7; shift +4,648.8 at SS; TNS 0 | a0-preload-4 sign-off | met |
+| Setup, every mode and corner | not negative | +27.1 ps (func, SS); TT +166.3, FF +242.7; shift +4,521.6 at SS (`clk_fabric`); TNS 0 | a0-preload-4 sign-off | met |
 | Hold, every mode and corner | not negative | +1.4 ps at FF, +4.7 ps at TT, +11.6 ps at SS, both modes | a0-preload-4 sign-off | met |
 | Clock insertion and skew, every sink | at most 350 ps and 80 ps | 340.9 ps and 71.8 ps at SS (extracted, from the port with the constraints' BUFx4; TT 269.9 and 64.7, FF 232.4 and 63.2) | a0-preload-4 own check | met |
 | Port-register skew (sign-off `clocks`) | within 50 ps of the mean | 27.2 ps at SS, 22.8 ps at TT, 21.9 ps at FF | a0-preload-4 sign-off | met |
@@ -92,9 +92,15 @@ they were not read further.
 
 ### A0 hand-off views
 
-`make handoff REV=a0` on run a0-preload-4's final database is being run;
-its result is not in yet. The views of run a0-depth-1, of the earlier
-RTL, passed 11 of 11 read-back checks.
+`make handoff REV=a0` on run a0-preload-4's final database, at commit
+4ad9f17 (12.0 min), built the views and read them back: 11 of 11 checks
+pass. The flat SDC on the netlist reads +27.07 ps of setup and +11.60 ps
+of hold at SS in mode func, 0.00 ps from sign-off; Liberty at SS, TT and
+FF times the 2,332 ports within 1.44 ps of the block. At commit 9b4e6dd,
+whose flat SDC was written with all three corners loaded, the same check
+failed on `sdc_func`: its port budget for `wb_valid` counted from another
+register than sign-off's, and setup read 3.45 ps under sign-off's (limit
+2 ps). Commit 4ad9f17 writes the SDC from the block at SS alone.
 
 ### Earlier signed-off layouts, of the RTL before commit a92eb23
 
