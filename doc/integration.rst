@@ -390,7 +390,8 @@ SPEF
 SDC
    The flat files are the block's own constraints. Their port delays count
    from a register pin inside the block (``-reference_pin``), chosen nearest
-   the mean arrival at all three corners, so they serve to time the block
+   the mean arrival at SS, as sign-off chooses it at its setup corner, so
+   they serve to time the block
    with its netlist and SPEF, not the top.
 
 The block's internal timing at SS and FF rests on the SRAMs' typical-only
