@@ -112,8 +112,9 @@ FF, clock insertion 344.7 ps and skew 69.5 ps at SS. Run a0-port-2 (record
 signed-off B0, run b0-fix-2, stands on; its clock insertion and skew fail
 the project's check (427.4 and 151.3 ps). Neither is the current design.
 
-`.ci/run` passed (12 of 12) on a clean clone of commit 3de94ec with 3
-cores in 39.1 min, beside a placement run at 12 threads.
+`.ci/run` passed (12 of 12) on a clean clone of commit 4ad9f17 with 3
+cores and an empty HOME in 52.9 min, beside B0's detailed route at 12
+threads.
 
 ## RTL
 
