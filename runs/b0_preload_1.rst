@@ -1,0 +1,74 @@
+Run b0-preload-1
+================
+
+Run b0-preload-1 builds B0 on run a0-preload-4's final database, the
+signed-off A0 of the current RTL (commit a92eb23), with ``make b0
+NUM_CORES=12`` in that run's clone at commit b898b85. The B0 scripts are
+those of run b0-fix-2 with the shared procedures of later commits
+(routed database loaded without the stage's SDC, commit cfcbc75).
+
+First round
+-----------
+
+Started 14:43 UTC, beside A0's sign-off. Its detailed route was paused
+(SIGSTOP) from 15:10 to 15:12, while A0's sign-off ended, for memory: 30 GB
+were in use and the route peaks near 39 GB.
+
+From ``b0_eco.txt``, on A0's extraction with B0's constraints (10 ps of
+hold uncertainty, 75 ps transition limit)::
+
+    slack before the ECO
+    slack slow setup clk_shader WNS     23.6 ps  TNS        0.0 ps  failing      0
+    slack fast hold  clk_shader WNS     -3.6 ps  TNS       -3.9 ps  failing      4
+    b0: 518 cells resized for transition, 312 of them by a Vt swap alone
+    b0: 1294 buffers added for transition, 0 slow drivers left
+    b0: 164 cells added by repair_timing -hold, 0 hold misses left
+    b0: 1473 instances added, 556 resized
+    slack after repair
+    slack slow setup clk_shader WNS      2.8 ps  TNS        0.0 ps  failing      0
+    slack fast hold  clk_shader WNS      5.0 ps  TNS        0.0 ps  failing      0
+    eco: unchanged cells  68251  moved     0  over 2 um   0  largest move 0.000 um (_34917_)
+    eco: resized   cells    556  moved   110  over 2 um   0  largest move 1.728 um (place37656)
+
+The first route stopped after two iterations (16,718 and 1,259 markers,
+71.3 min with the pause and the A0 hand-off beside it) on a pin without
+access point::
+
+    [ERROR DRT-1231] Pin slice\[3\].u_slice.bank\[0\].u_bank.read_data\[126\]$_DFF_P_/D does not have access point
+
+The retry (``scripts/eco_retry.sh``, from 16:06) ran the repair again,
+with the same result, tore up ``net47436`` and 46 neighbours, and routed
+4,279 changed nets::
+
+    eco: detailed route iteration 0, 16777 markers
+    eco: detailed route iteration 1, 1248 markers
+    eco: detailed route iteration 2, 788 markers
+    eco: detailed route iteration 3, 41 markers
+    eco: detailed route iteration 4, 2 markers
+    eco: detailed route iteration 6, 0 markers
+    eco: detailed route took 69.2 min, peak 39.9 GB
+
+The round ended at 17:26 UTC (2 h 43 min with the retry; ``.ci/run`` on
+3 cores ran beside its second route).
+
+Second round
+------------
+
+From ``b0_fix.txt``, on the first round's extraction::
+
+    slack before the round
+    slack slow setup clk_shader WNS     -8.3 ps  TNS      -15.7 ps  failing      2
+    slack fast hold  clk_shader WNS      2.8 ps  TNS        0.0 ps  failing      0
+    b0_fix: 16 drivers of nets over the limit before the round
+    b0_fix: 3 nets routed again at twice the minimum spacing
+    b0_fix: 130 buffers added for transition, 0 slow drivers left
+    b0_fix: 7 drivers of this round's nets upsized
+    b0_fix: 30 cells added by repair_timing -hold
+    b0_fix: 160 instances added, 14 resized
+    slack after the repair
+    slack slow setup clk_shader WNS    -15.5 ps  TNS      -30.1 ps  failing      2
+    eco: unchanged cells  70266  moved     0  over 2 um   0  largest move 1.728 um (place37656)
+
+The two setup misses at SS are left to the Vt swap, which swaps the cells
+on the worst path of every endpoint under +15 ps at SS. Its route started
+at about 17:05 UTC.
