@@ -70,5 +70,6 @@ From ``b0_fix.txt``, on the first round's extraction::
     eco: unchanged cells  70266  moved     0  over 2 um   0  largest move 1.728 um (place37656)
 
 The two setup misses at SS are left to the Vt swap, which swaps the cells
-on the worst path of every endpoint under +15 ps at SS. Its route started
-at about 17:05 UTC.
+on the worst path of every endpoint under +15 ps at SS. The round
+(extraction from 17:27 UTC, then repair and route) was routing when this
+record was written.
