@@ -70,6 +70,30 @@ From ``b0_fix.txt``, on the first round's extraction::
     eco: unchanged cells  70266  moved     0  over 2 um   0  largest move 1.728 um (place37656)
 
 The two setup misses at SS are left to the Vt swap, which swaps the cells
-on the worst path of every endpoint under +15 ps at SS. The round
-(extraction from 17:27 UTC, then repair and route) was routing when this
-record was written.
+on the worst path of every endpoint under +15 ps at SS. The route of its
+316 changed nets (extraction from 17:27 UTC, round written 18:24)::
+
+    eco: detailed route iteration 0, 1614 markers
+    eco: detailed route iteration 1, 77 markers
+    eco: detailed route iteration 2, 47 markers
+    eco: detailed route iteration 3, 2 markers
+    eco: detailed route iteration 5, 0 markers
+    eco: detailed route took 49.7 min, peak 40.8 GB
+
+Third round
+-----------
+
+From ``b0_fix2.txt``, on the second round's extraction::
+
+    slack before the round
+    slack slow setup clk_shader WNS    -15.1 ps  TNS      -29.3 ps  failing      2
+    slack fast hold  clk_shader WNS      4.5 ps  TNS        0.0 ps  failing      0
+    b0_fix2: 0 drivers of nets over the limit before the round
+    spef_coupling: net62315 on clknet_0_clk_fabric 2.14 fF (+2.14)
+    b0_fix2: 1 nets routed again at twice the minimum spacing
+    b0_fix2: 5 buffers added for transition, 0 slow drivers left
+    b0_fix2: 5 instances added, 0 resized
+    eco: unchanged cells  70440  moved     0  over 2 um   0  largest move 1.728 um (place37656)
+    eco: 11 changed nets, 0 torn up here, 12 without wires (1 of them unchanged)
+
+Its route started at about 18:30 UTC.
