@@ -96,4 +96,32 @@ From ``b0_fix2.txt``, on the second round's extraction::
     eco: unchanged cells  70440  moved     0  over 2 um   0  largest move 1.728 um (place37656)
     eco: 11 changed nets, 0 torn up here, 12 without wires (1 of them unchanged)
 
-Its route started at about 18:30 UTC.
+Its route (from about 18:30 UTC)::
+
+    eco: detailed route iteration 0, 92 markers
+    eco: detailed route iteration 1, 26 markers
+    eco: detailed route iteration 2, 25 markers
+    eco: detailed route iteration 3, 0 markers
+    eco: detailed route took 51.3 min, peak 39.3 GB
+
+Vt swap
+-------
+
+On the third round's extraction, with B0's constraints and the 75 ps
+limit (``6_1_fill.txt``)::
+
+    eco_vt: 17 pins within 5 ps of their 75 ps limit or over it on the ECO's routed wires
+    eco_vt: 1 drivers swapped to SLVT
+    eco_vt: setup pass 1, 38 cells on the worst paths of misses under 15.0 ps at SS, 35 swapped to SLVT, 0 kept for hold slack under 20.0 ps
+    eco_vt: 36 cells in SLVT after the hold check
+    slack slow setup clk_shader WNS     19.4 ps  TNS        0.0 ps  failing      0
+    slack slow hold  clk_shader WNS     11.7 ps  TNS        0.0 ps  failing      0
+    slack fast hold  clk_shader WNS      4.5 ps  TNS        0.0 ps  failing      0
+    slack fast hold  clk_fabric WNS      5.5 ps  TNS        0.0 ps  failing      0
+    eco_vt: 0 pins over their limit after the Vt swap
+
+Sixteen of the 17 pins are on clock nets, left to the frozen tree: the
+clock pins of read, slot and write gates and of leaf buffers on
+``clknet_eco_5`` (the net that A0's ECO split, whose worst pin read
+74.5 ps at SS on A0) and on slice 0's write-gate root. Whether any is over
+75 ps is for ``make b0-checks`` to say; it has not run yet.
