@@ -397,3 +397,15 @@ one whose files the run used.
        sign-off ``drc`` passes
      - 10,564.8 (after the clock pass, without macros, taps and fill)
      - `a0_preload_4.rst <a0_preload_4.rst>`_
+   * - b0-preload-1
+     - b898b85, clone pulled to 4ad9f17 during the first round (B0 on a0-preload-4's final database; scripts of b0-fix-2
+       with the shared procedures since)
+     - B0 first round (retried once on DRT-1231), second and third rounds,
+       Vt swap, final steps, B0 check, sign-off (PASS)
+     - +20.9 (sign-off, extracted, B0 constraints)
+     - 0
+     - +4.5 (sign-off, extracted, 10 ps uncertainty)
+     - 0
+     - 0 markers after each of the three routes (69.2, 49.7, 51.3 min)
+     - 10,697 (sign-off)
+     - `b0_preload_1.rst <b0_preload_1.rst>`_

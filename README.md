@@ -24,11 +24,11 @@ figures in `runs/signoff.csv`), and the project's own checks pass, 14 of
 71.8 ps over every sink at SS on the extraction, against 350 and 80 ps.**
 Its hand-off views: see "A0 hand-off views" below.
 
-**B0 of the current RTL is not signed off yet.** It is being built on run
-a0-preload-4's final database (run b0-preload-1, `make b0` at 12 threads).
-The last signed-off B0, run b0-fix-2 (`SIGNOFF PASS`, 29 checks, at commit
-973d2e4), is of the RTL before commit a92eb23 and stands on run a0-port-2.
-Release 1.0 is not made: `make signoff` has not been run as one command
+**B0 of the current RTL is signed off: run b0-preload-1, built on run
+a0-preload-4's final database by `make b0` at 12 threads, gives `SIGNOFF
+PASS` for `irwell_opc_b0` (29 checks, at commit 4ad9f17), and `make
+b0-checks` passes: 1,638 instances added (2.38% of A0's 68,825), largest
+move 1.728 um.** Its hand-off views have not been built. Release 1.0 is not made: `make signoff` has not been run as one command
 from a clean checkout.
 
 Commit a92eb23 changed the preload parser: it pops no beat in the cycle
@@ -156,13 +156,13 @@ limit to 75 ps, by an ECO on A0's routed database (`make b0`, described in
 `doc/eco_b0.rst`): repair and route of the changed nets, then a second and
 a third repair round, each on the last routed extraction, then A0's Vt
 swap on the third round's extraction with B0's constraints and a 75 ps
-limit, then the final steps. **Run b0-fix-2 gives `SIGNOFF PASS` for B0
-(29 checks, commit 973d2e4), built on run a0-port-2's final database. It
-is not yet built on run a0-depth-1, the A0 whose clock tree meets the
-specification; until it is, the signed-off B0 carries run a0-port-2's
-tree (427.4 ps of insertion and 151.3 ps of skew at SS, own check).** Its
-figures are in `runs/signoff.csv` under `irwell_opc_b0`, and its hand-off
-views (`make handoff REV=b0`) passed 11 of 11 read-back checks. The B0
+limit, then the final steps. **Run b0-preload-1 gives `SIGNOFF PASS` for B0 of the current RTL (29 checks, at commit 4ad9f17), built on run a0-preload-4's final database, the signed-off A0 whose clock tree meets the specification.** Its
+figures are in `runs/signoff.csv` under `irwell_opc_b0`. The signed-off B0
+before it, run b0-fix-2 (`SIGNOFF PASS`, 29 checks, commit 973d2e4; hand-off
+views 11 of 11), is of the RTL before commit a92eb23 and stands on run
+a0-port-2, whose clock tree misses the insertion and skew targets.
+Hand-off views of run b0-preload-1 (`make handoff REV=b0`) have not been
+built. The B0
 scripts are as run b0-fix-2 used them, apart from procedures that they
 share with A0's ECO: the order in which routed stages read extraction and
 constraints (commit 4567ad9) and the shared clock-buffer procedure (commit
@@ -189,6 +189,18 @@ the later rounds with commits e3e5f6b to f52696d:
   on the same SRAM-fed register pin).
 - Routes: second round 2,692 to 0 markers in 43.2 min (39.8 GB), after one
   retry; third round 708 to 0 in 39.4 min (38.6 GB).
+
+| B0 figure (run b0-preload-1) | Target | Measured | By | State |
+|---|---|---|---|---|
+| Setup, `func` | not negative at SS with OCV | +20.9 ps at SS, +164.6 TT, +242.2 FF; TNS 0 | sign-off `slack` (+20.9 at SS, `u_preload.policy` to a bank command register) | met |
+| Setup, `shift` | not negative | +4,522.0 ps at SS, +4,649.0 TT, +4,720.8 FF | own B0 check | met |
+| Hold, 10 ps uncertainty | not negative | `func` +11.7, +7.6, +4.5 ps; `shift` +15.9, +8.9, +5.1 ps (SS, TT, FF own check); sign-off +4.5 ps at FF in both modes | own B0 check; sign-off `slack` | met |
+| Data-pin transition | at most 75 ps | none over at any corner | own B0 check; sign-off `electrical` | met |
+| Clock-net transition | at most 75 ps | 74.6 ps at SS, 69.8 TT, 71.2 FF, none over (an SRAM clock behind its read gate, also sign-off's worst pin) | own B0 check; sign-off `electrical` | met |
+| Instances added | at most 4% of A0's | 1,638 (2.38% of 68,825 standard cells and macros) | own B0 check | met |
+| Largest move of an A0 cell | at most 2 um | 1.728 um (`place37656`, a first-round resize) | own B0 check | met |
+| Static IR drop | at most 3% a rail | 2.15% on VDD (15.1 mV), 1.62% on VSS (11.3 mV); power 125.8 mW at TT | B0 sign-off | met |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` at commit 4ad9f17, 29 checks: `clocks` flop clock pins 38.7 ps at TT (at most 60), port skew 28.0 ps at SS; `frozen` 0 changes to ports, pins, pin order, outline, clock tree and logic; `equiv`, `rtl`, `drc`, `lvs`, `gatesim` | B0 sign-off | met |
 
 | B0 figure (run b0-fix-2) | Target | Measured | By | State |
 |---|---|---|---|---|
@@ -290,13 +302,16 @@ of the ECO route retry, of the stale-placement stop and of the B0 coupling list 
 
 ## Open items
 
-- B0 of the current RTL: A0 (run a0-preload-4) is signed off, and B0 is
-  being built on its final database (run b0-preload-1). Until B0 of the
-  current RTL signs off, the signed-off B0 is run b0-fix-2, of the RTL
-  before commit a92eb23 on run a0-port-2, and the integration notes'
-  figures are of runs a0-port-2 and b0-fix-2. No ECO or metal patch stands
-  for the RTL change: the build folders of the earlier layouts were lost
-  with their machine, so the change was laid out by a new run.
+- B0 of the current RTL (run b0-preload-1) is signed off, but its hand-off
+  views (`make handoff REV=b0`, about 20 min) have not been built, and the
+  SLVT share and hold-buffer checks were not run on it. The integration
+  notes' figures are still of runs a0-port-2 and b0-fix-2. No ECO or metal
+  patch stands for the RTL change: the build folders of the earlier
+  layouts were lost with their machine, so the change was laid out by a
+  new run.
+- B0's own clock-net margin is 0.4 ps: an SRAM clock behind its read gate
+  (`slice[1].u_slice.bank[3].u_bank.u_read_gate.u_macro/CLK`) reads
+  74.6 ps at SS against 75 ps, on a net of A0's frozen tree.
 - A0's hold margin at FF is +1.4 ps at sign-off, on a scan input fed by a
   neighbouring flop of its own register; the flow's constraints, which
   leave `scan_mode` free, read two SRAM inputs at -15.3 ps that no mode of
