@@ -146,7 +146,7 @@ later commits changed no file on B0's path.
     shift  FF         4720.8        0       5.1        0          0           0      71.2
 
 ``signoff run signoff/irwell_opc_b0.toml -j 12 --record`` at commit
-4ad9f17 (33.7 min, 19:38 to 20:12 UTC, beside the B0 check)::
+4ad9f17 (32.2 min, 19:38 to 20:10 UTC, beside the B0 check)::
 
     SIGNOFF PASS irwell_opc_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     setup/func/SS  +20.9 ps  u_preload.policy to slice[3].u_slice.bank[3].u_bank.command_address[1]/D
